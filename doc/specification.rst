@@ -1,0 +1,633 @@
+==========================
+Capraia-LDPC specification
+==========================
+
+Capraia-LDPC is the first-pass decoder array of the SSD controller. Each of the
+16 flash channels has its own engine, which decodes hard-read frames of a fixed
+quasi-cyclic LDPC code by serial bit flipping. A frame that the engine can't
+correct leaves with a failed status and goes on to the soft decoder elsewhere in
+the controller. The engine (ldpc_engine) is a hardened partition placed 16
+times. The top (ldpc_top) holds the 64 frame SRAMs, an ingress and an egress
+stream buffer for each channel, the AXI4-Lite register file with the interrupt,
+the reset and configuration pipelines and the clock gates. The design runs at
+850 MHz in ASAP7.
+
+What is seen at the ports and registers is specified in the Capraia-LDPC
+interface. Clock, reset, scan, power and pin details for chip integration are
+in the Capraia-LDPC integration notes.
+
+
+The code
+========
+
+A codeword has 9,216 bits in 288 block columns of Z = 32 bits. Columns 0 to 255
+hold the 1,024 data bytes and columns 256 to 287 the 128 parity bytes. Bit j of
+column c is codeword bit 32c + j. The parity-check matrix has 32 block rows
+(1,024 checks) in four banks of eight, and block row R = 8b + r is row r of
+bank b.
+
+Every column has exactly one circulant in each bank, so it touches four block
+rows, one in each bank. The circulant of column c in bank b is given by its row
+ROW[c][b] (0 to 7) and its shift SHIFT[c][b] (0 to 31). In the RTL these are
+the tables CODE_ROW and CODE_SHIFT of the package ldpc_code_pkg.
+
+Circulant convention
+--------------------
+
+Bit j of column c is checked by check (j - s) mod 32 of block row
+8b + ROW[c][b], where s = SHIFT[c][b]. Seen from the checks, check i of a block
+row covers bit (i + s) mod 32 of every column that the row holds with shift s.
+For a column with shift 5, bit 0 is checked by check 27 and bit 5 by check 0.
+
+We use two rotations of a 32-bit word:
+
+* rotr(x, s)[i] = x[(i + s) mod 32], a rotation right by s (toward bit 0).
+
+* rotl(y, s)[j] = y[(j - s) mod 32], a rotation left by s.
+
+With x_c the 32 bits of column c, the syndrome word of block row R is the XOR of
+rotr(x_c, s_c) over the columns c in R. The aligned syndrome of column c in
+bank b, whose bit j is the check of bit j, is rotl(S_R, s_c). The engine
+therefore rotates left to bring a syndrome row to its bit lanes, and right to
+return flips to the syndrome.
+
+Construction rules
+------------------
+
+The base matrix is drawn by the code generator (model/gen_code.py) from a fixed
+seed. It writes the package ldpc_code_pkg for the RTL and a code table for the
+reference model, and it exits with an error that names the broken rule when
+any of these fails:
+
+1. Every column has one circulant in each bank.
+2. Every aligned group of 3, of 4 and of 6 columns (columns kB to kB + B - 1)
+   uses B different rows in each bank.
+3. There are no 4-cycles, so the girth is at least 6. For two columns
+   c1 and c2 that share block rows in two banks b1 and b2,
+   SHIFT[c1][b1] - SHIFT[c2][b1] differs from SHIFT[c1][b2] - SHIFT[c2][b2]
+   (mod 32).
+4. Every block row has exactly 36 circulants (288 columns x 4 banks / 32 rows).
+5. The parity part (columns 256 to 287, a 1,024 x 1,024 matrix over GF(2)) has
+   rank exactly 1,021.
+
+Rule 2 is met by a 12-column row pattern. In each bank the 288 columns form 24
+blocks of 12, and a block takes the bank's eight rows in the order
+a b c d e f g h a b c d, where a to h is an order that the generator draws. The
+aligned groups inside the block are then row-disjoint for every group size
+(abc def gha bcd, abcd efgh abcd, abcdef ghabcd), and since 12 is a multiple of
+3, 4 and 6, no aligned group crosses a block. The next block of the pair puts
+e to h twice and a to d once, so each pair of blocks gives every row three
+circulants and the 12 pairs give the 36 of rule 4. The code is therefore the
+same whichever group size the engine uses.
+
+Consecutive groups are not kept apart. They share block rows often, and the
+bypass in stage A handles every such overlap.
+
+Rule 5 holds because the rows of each bank add up to the all-ones row (every
+bit is checked once in each bank), so three of the 1,024 checks depend on the
+others and the rank can't exceed 1,021. The generator names three parity bits
+whose columns can be left out with the rest still at rank 1,021, and writes
+them into the code table (with the current seed, codeword bits 9,087, 9,151 and
+9,215, which are bit 31 of columns 283, 285 and 287). The model's encoder sets
+those three bits to zero and solves the other 1,021 parity bits by elimination,
+so every encoded codeword has a zero syndrome.
+
+
+Decoder semantics
+=================
+
+The reference model (model/ldpc_model.py) defines the results, and the RTL must
+match it bit for bit. A frame has channel bits y (9,216, as received), hard
+decisions x (9,216), a syndrome S of 32 block-row words S_R, and a threshold T
+(3 bits). The configuration of the frame is its iteration limit (8 bits), first
+threshold (3 bits) and threshold table (eight entries of an 11-bit weight limit
+and a 3-bit threshold). Group g is columns 4g to 4g + 3, for g = 0 to 71.
+
+1. Load. x = y and S = H y.
+2. If S is zero the frame ends converged with 0 iterations. Otherwise, if the
+   iteration limit is 0, it ends failed with 0 iterations.
+3. Iteration k (k = 1, 2, ...) visits groups 0 to 71 in order. With
+   R(c,b) = 8b + ROW[c][b] the block row of column c in bank b, for every
+   column c of the group and bit j
+
+   count = sum over b of rotl(S_R(c,b), SHIFT[c][b])[j] + (x_c[j] != y_c[j])
+
+   which runs from 0 to 5, and the bit flips when count >= T. With f_c the flip
+   vector of column c, x_c becomes x_c XOR f_c, and in each bank b,
+   S_R(c,b) becomes S_R(c,b) XOR rotr(f_c, SHIFT[c][b]). Every later group sees
+   these updates.
+4. After group 71, if S is zero the frame ends converged with k iterations.
+   Otherwise, if k equals the limit, it ends failed with k iterations.
+   Otherwise iteration k + 1 follows.
+5. The frame's result is x of columns 0 to 255 after its last iteration (or
+   after the load) and its status, made of the converged flag and the number
+   of iterations used.
+
+The four columns of a group are row-disjoint in every bank, so their decisions
+can be made together, with exactly the result of making them one after another.
+
+The threshold of a group depends on the group and the iteration, with L = 6
+(THRESHOLD_DELAY in ldpc_code_pkg):
+
+=============  ================  ==========================================
+iteration      groups 0 to L-1   groups L to 71
+=============  ================  ==========================================
+1              first threshold   table(W0)
+k + 1          table(W(k-1))     table(Wk)
+=============  ================  ==========================================
+
+Here W0 is the weight (number of ones) of S after the load and Wk the weight
+after iteration k, so groups 0 to 5 of an iteration keep the threshold that
+groups 6 to 71 of the previous iteration used. table(W) is the threshold of the
+first entry i (0 to 7) whose limit is at least W, and entry 7's threshold when
+no limit is. With the reset table (entry 0 limit 32 threshold 3, entries 1 to 7
+limit 2,047 threshold 4), a weight of 32 gives 3 and a weight of 33 gives 4.
+
+A few consequences are worth knowing when writing tests. A threshold of 0 flips
+every bit of the groups that use it, and a threshold of 6 or 7 flips none. A
+weight limit of 1,024 or more always matches, because the weight can't exceed
+1,024. Entry 7's limit has no effect, because entry 7's threshold applies
+whether or not it matches. A frame that ends at the load leaves with x = y.
+
+
+Engine
+======
+
+Group schedule
+--------------
+
+The engine processes B = 4 block columns a cycle (GROUP_COLUMNS), so a pass
+over the codeword takes 72 groups in the fixed order 0 to 71, and groups 0 to
+63 hold the data. The load and every iteration use the same order. Each engine
+owns four SRAMs, and SRAM j holds column 4g + j at row g, with the hard
+decisions in bits 31:0 and the channel bits in bits 63:32. A frame uses rows 0
+to 71 of the 128.
+
+B may also be 3 or 6, and the iteration length (288/B cycles) and the SRAMs per
+engine (B) follow from it. B = 3 gives 384 cycles for a three-iteration frame,
+which misses the throughput target, so the choice is between 4 and 6. With
+B = 6 the load still takes 72 cycles, four columns a beat, because a stream
+beat carries 128 bits. The first synthesis gives the real cell count, and B is
+then chosen among 4 and 6 to come nearest the estimate of 26,000 cells.
+
+Pipeline
+--------
+
+A group passes through four stages, and its SRAM write follows them. Taking
+stage R of group g in cycle t:
+
+=====  =====  ================================================================
+stage  cycle  work
+=====  =====  ================================================================
+R      t      the sequencer presents the read of row g to the four SRAMs
+A      t+1    the read data arrive and are registered, and the group's
+              syndrome rows are selected (an 8:1 select per bank and column),
+              rotated left into a 512-bit aligned register (4 banks x 128
+              lanes) and corrected by the bypass
+D      t+2    the 128 lanes count and decide their flips, and the incremental
+              update is written into the syndrome bank at the end of the cycle
+W      t+3    the new hard decisions wait in a register for one cycle
+write  t+4    the write of row g is presented with the channel half masked
+=====  =====  ================================================================
+
+The SRAM write is held for one cycle in stage W, so it reaches the memory two
+cycles after the decision rather than one. That extra cycle lets a new frame's
+load write row 0 after egress of the previous frame has read it (see the frame
+timeline). Inside an iteration, row g is read in cycle t, written at the end of
+cycle t+4 and read again in cycle t+72, so the hard decisions never need a
+bypass.
+
+The selects and shifts of every stage come from the schedule one cycle early,
+so stage A starts on registered controls. Pipeline holds and register loads are
+made by clock gates, because the ASAP7 library has no flop with an enable.
+
+Bypass
+------
+
+Stage A of group g+1 runs in the same cycle as stage D of group g, so the rows
+it reads miss the flips of group g. The bypass corrects the aligned register.
+For each column c' of group g+1 and each bank b, at most one column c of group g
+shares the block row, because the four columns of a group are row-disjoint. The
+correction is the flip vector of c, chosen by a 4:1 select and rotated right by
+(SHIFT[c][b] - SHIFT[c'][b]) mod 32, which is rotl(rotr(f_c, s_c), s_c')
+written as one rotation.
+
+For example, in bank 0 of the generated code, group 0 holds column 2 in row 0
+with shift 8 and column 1 in row 2 with shift 28, and group 1 holds column 6 in
+row 0 with shift 5 and column 7 in row 2 with shift 31. So column 6 takes
+rotr(f_2, 3) and column 7 takes rotr(f_1, 29), while columns 4 and 5 (rows 4
+and 5) take no correction in bank 0.
+
+Decision, select, rotation and XOR form one register-to-register loop across
+the whole 128-lane datapath, from the aligned register through the lanes back
+into the aligned register, closed in one cycle. It can't be deferred, because
+a deferred correction changes results against the model. This loop is the
+critical path of the engine and sets its floorplan. The select, shift difference
+and enable of each correction are constants of the schedule, given a cycle
+early. The lane count and compare are the kind of datapath expression that the
+equivalence-checked rewriting in "TREAD: A Transferable RTL Optimizer via
+Rewrite Trajectories and Synthesis-Grounded Supervision" (Section 3.2 and
+Appendix C) addresses. A rewrite of them is kept only after it is proved equal
+to the original.
+
+Incremental update
+------------------
+
+In stage D each flip vector is rotated right by its own shift and XORed into
+its block row of the bank, in the same cycle as the decision. Each bank row
+gets at most one column's vector from a group, so the row merge is a select,
+not an XOR tree. A registered update would need a second correction term of
+about 4,400 cells and would make the bank final two cycles after the last
+group, which breaks the 288-cycle frame, so it is not used.
+
+During the load the flips are forced to the channel bits of the beat (the hard
+decisions start at zero). Load group 0 writes the whole bank with its update,
+zero in every row that it doesn't touch, where later groups XOR into it. A frame
+therefore never inherits the syndrome of a frame that failed before it. Beat 0
+of the next frame is taken into a head register in the engine ahead of its
+load, so load group 0's row update is ready a cycle early and the end-of-frame
+select is the last gate before the bank.
+
+Threshold unit
+--------------
+
+The syndrome weight is counted by a pipelined adder tree over the 1,024 bank
+flops, and with the table lookup it needs several cycles. The threshold of an
+iteration therefore changes at the fixed group L = 6, and the tree and the
+lookup must finish within those six groups. The lookup compares the weight with
+the limits and takes the first match. The zero test is kept
+apart from the weight. It is an OR of the 1,024 bank flops and is ready in the
+cycle after the last group's decision.
+
+Area budget
+-----------
+
+==========================  ==================================================  ===========
+unit                        contents                                            rough cells
+==========================  ==================================================  ===========
+syndrome bank and aligner   1,024 flops, 16 row selects, 16 rotators, 512-bit         8,200
+                            aligned register
+bypass                      16 selects and rotators of 32 bits, XOR                   4,400
+bit lanes                   128 counters and compares, hard decision update           1,700
+incremental update          16 inverse rotators, row merge, load row update           7,000
+threshold unit              weight adder tree, table, zero test                       2,500
+sequencer                   schedule, load, iteration and egress control,             3,500
+                            configuration register
+logic in all                                                                         27,300
+port buffers, tree, repair  about 800 port buffers and 10%                            3,500
+==========================  ==================================================  ===========
+
+The engine has about 2,800 flops. These are estimates, and the first synthesis
+replaces them.
+
+
+Frame timeline
+==============
+
+A frame passes through the load, its iterations and egress, and the engine
+keeps its pipeline full across the frames.
+
+Load
+  The 72 ingress beats arrive one a cycle. Beat i is load group i. It is
+  written into row i of the SRAMs as both hard decisions and channel bits, and
+  its flips are forced to the channel bits, which builds the syndrome with the
+  same datapath that the iterations use. The first iteration follows the last
+  load group without a gap.
+
+Iterations
+  Each takes 72 cycles. After every iteration, and after the load, the frame
+  ends if the syndrome is zero or the iteration limit is reached.
+
+Egress
+  The 64 data rows are read from the SRAMs and sent as 64 beats with the
+  frame's status. Egress of frame n runs while frame n+1 loads, because the
+  load uses only the write port and egress only the read port.
+
+A frame that converges in three iterations holds the engine for
+72 x 4 = 288 cycles in steady state. That is 9,216 bits in 338.8 ns, or
+27.2 Gb/s an engine and 435 Gb/s for the array, above the 3,200 MT/s of a flash
+channel.
+
+Frame end and squash
+--------------------
+
+The sequencer never waits for the end-of-frame decision. It always starts the
+next iteration's first groups, and every stage carries a valid bit. In the
+cycle after the frame's last group has been in stage D (the decision cycle),
+stage D holds group 0 of the next iteration, aligned with the bypass from group
+71, and beside it the row update of the next frame's load group 0, made from
+beat 0 in the head register. The zero test and the iteration count select
+between the two at the bank input:
+
+* If the frame goes on, group 0's update enters the bank and the iteration
+  continues.
+* If the frame ends, group 0 and the groups behind it in stages A and R are
+  squashed (their valid bits are cleared, so they write nothing and change no
+  state), and load group 0's update is written into the bank. When no beat 0
+  is waiting yet, the load starts as soon as one has been taken.
+
+The frame counters and the interrupt status take the frame when it ends,
+before its egress.
+
+Overlap of egress and load
+--------------------------
+
+Egress of a frame and the load of the next use different SRAM ports, but the
+load overwrites the rows that egress reads. A load group therefore writes its
+row only at a later edge than the egress read of that row. In steady state the
+egress read of a row comes one cycle before the load's write of it, and that
+cycle is what the extra write stage buys. If the write followed the decision by
+one cycle instead of two, load group 0 would write row 0 in the same cycle as
+the first egress read.
+
+Egress holds only on egr_ready, so the interlock acts on the load alone. A load
+group enters stage D only when the egress read of its row has been presented
+already or is certain to be presented in the next cycle. Load groups 64 to 71
+write rows that egress doesn't read, but load group 70 waits until egress has
+made all its reads, because stage R then starts to read for iteration 1. The
+load also holds when no beat is waiting. Ingress and egress have separate
+enables, so a frame with nothing behind it is still sent, and an ingress gap
+never delays a result.
+
+The engine's cycle tables follow. They give the pipeline around a common block
+row, the step from the load into iteration 1, the frame end, the row interlock
+under an egress stall and the threshold switch cycle by cycle.
+
+.. include:: pipeline_timing.rst
+
+Stream buffers
+--------------
+
+Each channel has an ingress and an egress buffer in the top, between the port
+and the engine. Valid, data and both ready signals leave a buffer from
+registers, so neither side sees a combinational path through it. The buffer's
+ready takes into account the pop of the same edge, which makes its flow-control
+loop one cycle long. Two entries are then enough to move one beat every cycle
+while the far side is ready. The engine's own ing_ready and egr_valid also come
+from registers.
+
+
+Configuration
+=============
+
+The register file holds a staged set (iteration limit, first threshold and the
+eight table entries) and a committed set. A write of 1 to bit 0 of COMMIT copies
+the staged set into the committed set at one axi_clk edge. A threshold table
+takes at least eight AXI writes, so without the commit an engine could sample
+half an old table and half a new one.
+
+The core domain copies the committed set and ENGINE_ENABLE at every clk edge,
+never on a write event, and a register for each group of four engines carries
+them along the band. An engine sees a new committed set two clk cycles after
+the axi_clk edge that committed it, all of it at once. The copy is not reset by
+rst_n, so a frame sent in the first cycle after a core reset uses the committed
+configuration. It follows axi_rst_n through the register file, so after an AXI
+reset the engines see the reset values.
+
+An engine samples the whole configuration at the start of each frame's load
+and uses it for that whole frame. A frame whose load starts in the cycles
+around a commit gets the old set or the new set, wholly, never a mix. An engine
+whose ENGINE_ENABLE bit is 0 starts no new frame, and a frame whose first beat
+it has taken completes, egress included.
+
+
+Clocks and modes
+================
+
+========  =======  =========  ===========================================
+clock     port     period     domain
+========  =======  =========  ===========================================
+clk       clk      1.176 ns   engines, SRAMs, stream buffers, counters,
+                              reset and configuration pipelines
+axi_clk   axi_clk  2.352 ns   AXI4-Lite slave, register file, interrupt
+========  =======  =========  ===========================================
+
+axi_clk is clk divided by two in the SoC's clock generator. Its rising edges
+are aligned with every other rising edge of clk, and the two are timed together
+as synchronous clocks with no synchronizers. A value that goes from clk to
+axi_clk must be held until an axi_clk edge has taken it, because a one-cycle
+pulse of clk can fall between two axi_clk edges. There are no asynchronous
+clocks.
+
+The design has two modes. In func both clocks run at their rates and scan_en is
+held at 0. In shift scan_en is high and both clock ports run at 10 ns. Scan is
+full scan with muxed scan flops, and every clock gate takes scan_en on its test
+enable. The top has 17 chains, so no chain mixes the two clocks. Chain k (0 to
+15) runs through engine k and its buffers on clk, and chain 16 through the
+register file on axi_clk.
+
+
+Resets
+======
+
+Each domain has its own synchronous active-low reset, rst_n for clk and
+axi_rst_n for axi_clk. rst_n is registered at the port and passes two more
+register stages (one for each group of four engines, then one for each leaf)
+before it reaches the engines and buffers, so these enter and leave reset three
+cycles after the port. axi_rst_n passes three stages in the same way on
+axi_clk. The stages delay the reset level but don't shorten it.
+
+Every clock-gate enable includes the reset of its domain, taken from the
+reset-tree stage that feeds the flops behind that gate. A gate that stayed
+closed during reset would keep the reset from its flops and leave, for example,
+a stale valid bit in an ingress buffer to become a phantom beat 0.
+
+Minimum lengths
+---------------
+
+A reset must pass the reset pipeline and then clear every control register
+and valid bit, those behind clock gates included, and every handshake in
+flight: the stream buffers, the engine's sequencer and egress queue, the AXI
+slave's held requests and responses, and the frame events held for axi_clk. The reset pipeline's stages
+take no reset of their own and carry a low level of any length. Every
+clock-gate enable includes the reset from the same tree stage as its flops, so
+the gate passes the very edge at which those flops first see the reset. One
+cycle of reset at the port therefore clears the top and the engines from any
+start state.
+
+==========  ======================  ============================
+reset       minimum length          duration
+==========  ======================  ============================
+rst_n       8 clk cycles            9.4 ns (4 axi_clk cycles)
+axi_rst_n   4 axi_clk cycles        9.4 ns (8 clk cycles)
+==========  ======================  ============================
+
+Both lengths leave margin beyond the one cycle that the logic needs, and both
+span whole cycles of the other clock. A shorter pulse is not supported, and the
+resets are tested at exactly these lengths.
+
+A reset of one domain alone
+---------------------------
+
+rst_n alone
+  Aborts every frame in progress on both streams. A partial ingress frame is
+  discarded, and the sender must drop its pending beat and restart at beat 0
+  after the reset, because ingress has no frame marker and beats are counted
+  from the first beat after reset. A partial egress frame is cut off, and the
+  receiver discards a frame that had no egr_last before the reset. While
+  rst_n is low and until the core logic is out of reset, ing_ready and
+  egr_valid are low. The frame counters are cleared. The register file, the
+  configuration (staged, committed and its core copy) and IRQ_STATUS are not
+  affected, and AXI transactions go on.
+
+axi_rst_n alone
+  The register file returns to its reset values, the committed set included,
+  and engines sample those values for frames whose load starts afterwards.
+  IRQ_STATUS and IRQ_ENABLE clear. An AXI transaction in progress is dropped
+  without a response. While axi_rst_n is low and until the AXI logic is out of
+  reset, s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid and
+  s_axi_rvalid are low. Decoding goes on, and the frame counters, which are in
+  the core domain, keep their values. A frame that ends while the AXI logic is
+  in reset sets no IRQ_STATUS bit.
+
+Both together
+  Both of the above. At power-up both resets must be applied, in either order
+  or together, before the first frame or AXI access.
+
+The SRAMs and the syndrome bank have no reset. Load group 0 overwrites the bank
+and the load writes every row that a frame reads.
+
+
+Power
+=====
+
+Full load is all 16 engines decoding. Idle is all engines waiting with both
+clocks running. Standard-cell power at idle must be at most 15% of full load.
+There are no power switches, so the target is met by gating clocks at three
+levels.
+
+Each engine gates its whole clock tree with one clock gate at its clock input.
+The gate is enabled during reset, while the engine holds a frame, while
+ing_valid at the engine is high and while egress is pending. Only the few
+registers that watch for work stay on the free clock.
+
+For each engine the top gates a branch that clocks the engine's four SRAMs
+(both ports) and its two stream buffers. The branch is enabled during reset,
+while either buffer holds a beat, while the channel's ing_valid is high, and
+while the engine's sts_busy is high. sts_busy is a register that is set from the
+engine's first accepted beat and stays set while it holds a frame or has egress
+left to send. Without that term, one frame sent to an idle engine with nothing
+behind it would stop the branch as soon as beat 71 left the ingress buffer, and
+the engine's iterations would read stale SRAM words, lose their write-backs and
+find no clock on the egress buffer.
+
+Leaf gates on register groups (pipeline holds and register loads) come on top
+of the two levels above. The idle run (+test=idle) and the sustained run
+(+test=workload) of the testbench give the activity, and the project's own
+script reports the ratio from the final netlist with extracted parasitics.
+
+
+Floorplan and clocking
+======================
+
+The sizes below are derived from the cell estimates of the area budget. They
+are plan figures, not results of a run, and the engine outline is set again
+from the first synthesis.
+
+Engine outline
+--------------
+
+An engine holds about 30,800 cells (27,300 of logic and 3,500 of port buffers,
+tree and repair), about 4,000 um2 of cell area. At 52% utilization that is
+7,700 um2. The die is planned about 620 um wide with 4 um at each end, so eight
+engines with seven channels of 12 um must fit in 612 um. That gives a width of
+at most 66 um, and 7,700 / 66 gives a height of about 116 um. The engine is
+planned at 66 x 116 um (7,656 um2, 52.2% utilization).
+
+The engine's pins lie on its 66 um edge that faces the band. It has
+about 800 signal pins (memory 401, configuration 124, egress 140, ingress 130,
+status 3, clock, reset and scan 5). On the vertical layers M3 and M5 at one pin
+every 0.144 um on each layer (every fourth M3 track and every third M5 track),
+the 66 um edge has 916 sites, so the pins fill 88% of them.
+
+Inside the engine the SRAM and stream registers lie along the band edge, and
+the 128 lanes, the aligned register, the bypass and the syndrome bank are
+placed together behind them, so that the bypass loop spans no more than the
+engine's width.
+
+Die and engine rows
+-------------------
+
+=====================  ==============================================  ==========
+dimension              sum                                             um
+=====================  ==============================================  ==========
+die width              4 + 8 x 66 + 7 x 12 + 4                                620
+die height             4 + 116 + 80 + 116 + 4                                 320
+column pitch           66 + 12                                                 78
+=====================  ==============================================  ==========
+
+The die is about 620 x 320 um, close to the 2:1 rectangle of the targets. The
+engines stand in two rows of eight, engines 0 to 7 in the south row and 8 to 15
+in the north row, each row from west to east. The south row is placed R0 and
+the north row MX, so that every engine faces the band with the same edge.
+
+Band
+----
+
+The horizontal band of about 80 um between the rows holds two rows of SRAMs.
+Each engine's four SRAMs stand in a row in front of it, placed R0 with their
+pins on the west edge on M4. An SRAM is 8.36 x 33.6 um, so four of them take
+33.4 um of the 78 um column pitch, which leaves room for a routing channel on
+the pin side of each. The two SRAM rows take 67.2 um of the band's height, and
+the remaining 12.8 um holds the pin-access strips along the engine edges and
+the middle strip with the clock trunk and the reset and configuration
+pipelines. The stream buffers and clock gates sit between the SRAMs of their
+engine.
+
+The top's own logic, 14,000 to 20,000 cells or about 1,800 to 2,600 um2, has
+about 31,600 um2 of the band outside the SRAMs, so the band is limited by
+routing, not by area. It is the only place where the top routes east to west,
+because the engines block M1 to M6.
+
+Ingress ports lie along the south edge at the x of their engine column
+(channels k and k+8 at column k), and reach the band on M7 over the south
+engines. Egress ports lie along the north edge in the same way and are reached
+over the north engines on M7. That is 260 ingress signals over each south engine
+and 280 egress signals over each north engine, against 1,031 M7 tracks in 66 um.
+The AXI4-Lite ports, irq, clocks, resets and scan ports lie on the west edge at
+the band's height, and the register file sits at the west end of the band.
+
+Clocking
+--------
+
+clk and axi_clk enter on the west edge. The clk trunk runs east along the
+middle of the band. In front of each engine it feeds that engine's branch gate
+(SRAMs and buffers) and the engine's clock pin, where the engine's own gate
+and tree start. axi_clk serves only the register file at the west end. Every
+path between the two clocks (the configuration copy, the frame events and the
+counter reads) is kept at the west end, so the two trees need to be balanced
+against each other only there.
+
+Layers and power grid
+---------------------
+
+Engines route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power.
+Static IR drop must stay within 3% of each rail, split as 1% inside an engine
+(fed at its M6 power pins) and 2% at the top, because the drops of the two
+levels add. Each SRAM is counted at 1.5 mW, 96 mW for the 64. The top is fed
+only from the package bumps, not from every strap. They are modelled as source
+points on the M9 straps under bump sites on a 50 um pitch for each rail, about
+12 x 6 = 72 sites a rail over the die.
+
+
+Targets
+=======
+
+==========================  ==================================================
+item                        target
+==========================  ==================================================
+core clock                  850 MHz at SS, 0.63 V, 100 C
+clock uncertainty           35 ps setup, 8 ps hold, with 5% OCV
+throughput                  288 cycles per three-iteration frame in steady
+                            state, worst engine (FIGURE frame_cycles of
+                            +test=workload)
+cells                       26,000 an engine, 14,000 of the top's own,
+                            430,000 in all (estimates)
+SLVT cells                  at most 35% of the cells at each level
+bypass loop                 one cycle, inside the period with uncertainty and
+                            OCV
+==========================  ==================================================
+
+The utilization, layer and IR-drop targets are given under Floorplan and
+clocking, the idle-power target under Power, and the port timing budgets in the
+Capraia-LDPC integration notes.
