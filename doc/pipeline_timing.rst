@@ -73,7 +73,9 @@ cycle  beat taken  D             A                    R        write    note
 
 Load group 70 enters stage D only when egress has presented all its reads and
 its last word has left mem_rdata, because stage R then starts to read for
-iteration 1. The row interlock has ensured that egress is done long before.
+iteration 1. Egress has presented its last read by then, because load group
+63 waited for it, so load group 70 waits only while a stall of egr_ready keeps
+four beats in the egress queue.
 
 Beat 0 of the next frame is taken into the engine's head register as soon as
 beat 71 has been taken and cfg_enable is high, here in cycle 72. It waits there
