@@ -1,0 +1,1 @@
+rtl/memory/fakeregfile_128x64.sv
