@@ -1,0 +1,61 @@
+# ldpc_engine routing: global route with repair, then detailed route to M6
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set step $::env(ROUTE_STEP)
+if {$step eq "global"} {
+  read_db $layout_dir/3_clock.odb
+} else {
+  read_db $layout_dir/4_1_global_route.odb
+}
+read_constraints_with_tree $sdc_files
+set_kit_rc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+
+if {$step eq "global"} {
+  # Global route
+  # Overflow stops the stage, so that detailed routing never starts on a congested route.
+  global_route -congestion_report_file $report_dir/4_1_global_route.congestion.rpt
+
+  # Repair on the routes
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0
+  repair_hold_both_modes $hold_margin
+  detailed_placement
+  check_placement
+  global_route -end_incremental -congestion_report_file $report_dir/4_1_global_route.congestion.rpt
+
+  estimate_parasitics -global_routing
+  check_constraints 4_1_global_route
+  check_supplies {VDD VSS}
+  report_stage 4_1_global_route
+  save_stage 4_1_global_route
+
+  # Detailed routing starts only from a route that nearly meets setup.
+  set worst [expr {[sta::worst_slack_cmd max] / 1e-12}]
+  if {$worst < $route_setup_floor} {
+    fail [format "setup slack %.1f ps on the global routes, below the %.1f ps that detailed routing starts from" \
+      $worst $route_setup_floor]
+  }
+
+} else {
+  # Detailed route
+  set drc_report $report_dir/4_2_route.drc.rpt
+  file delete $drc_report
+  detailed_route -output_drc $drc_report -verbose 1
+  set violations [regexp -all -line {^\s*violation type} [read_file $drc_report]]
+
+  # The database and DEF are written before extraction, which drops the router's patches.
+  save_stage 4_2_route
+
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  check_constraints 4_2_route
+  report_stage 4_2_route
+  set channel [open $report_dir/4_2_route.figures a]
+  puts $channel "router_violations $violations"
+  close $channel
+  puts "router_violations $violations"
+}

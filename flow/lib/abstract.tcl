@@ -1,0 +1,39 @@
+# Abstract views of a routed block for its parent: the LEF, or one corner's Liberty
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/lib/kit.tcl
+source $flow_dir/lib/stage.tcl
+
+set_thread_count 4
+set design $::env(DESIGN)
+set view $::env(VIEW)
+set views_dir $::env(VIEWS_DIR)
+file mkdir $views_dir
+
+if {$view eq "lef"} {
+  read_db $::env(DESIGN_ODB)
+
+  # The parent routes over the block on M7 only, so M1 to M6 are closed over the whole
+  # block. The obstructions live in this session only.
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  foreach layer {M1 M2 M3 M4 M5 M6} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+  }
+  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+
+} else {
+  # Timing model of one corner, with only that corner's libraries loaded, on the block's
+  # extracted wires and its built clock tree. Scan enable is left free, so that the model
+  # has the scan arcs that the parent's shift mode times.
+  read_kit_corners [list $view]
+  read_db $::env(DESIGN_ODB)
+  read_constraints_with_tree $::env(SDC_FILES)
+  unset_case_analysis [get_ports scan_en]
+
+  # The parent derates the model's arcs by its own SDC, so the block's derates stay out.
+  unset_timing_derate
+  read_spef $::env(DESIGN_SPEF)
+  write_timing_model -library_name ${design}_$corner_tag($view) $views_dir/${design}_$corner_tag($view).lib
+}

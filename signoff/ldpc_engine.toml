@@ -1,0 +1,47 @@
+# ldpc_engine, the hardened decoding partition
+include = "signoff/ldpc_engine.limits.toml"
+design = "designs/ldpc_engine.json"
+
+# The routed engine's timing audit (port budgets against the tree) took over the stock hour.
+patience = 3
+
+[files]
+synth = "build/ldpc_engine/synth/ldpc_engine.v"
+def = "build/ldpc_engine/layout/final.def"
+gds = "build/ldpc_engine/layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ldpc_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ldpc_engine.shift.sdc"]
+
+# The engine holds no SRAM, but the top's testbench that tests it in place does.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/memory/fakeregfile_128x64.sv"]
+
+# Port budgets, derived in the SDC from the top's floorplan: top registers face the engine's
+# pin edge across a short wire, and SRAM read data arrive after the SRAM's clock-to-output.
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+input_ns = [0.0, 0.150]
+output_ns = [0.0, 0.150]
+
+[[timing.port]]
+name = "mem_rdata*"
+input_ns = [0.0, 0.350]
+
+[[timing.port]]
+name = "mem_*"
+output_ns = [0.0, 0.200]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, and the RTL ties scan_out low"

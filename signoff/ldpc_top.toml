@@ -1,0 +1,59 @@
+# ldpc_top, with sixteen hardened engines and 64 frame SRAMs
+include = "signoff/ldpc_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/ldpc_top/synth/ldpc_top.v"
+def = "build/ldpc_top/layout/final.def"
+gds = "build/ldpc_top/layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ldpc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ldpc_top.shift.sdc"]
+
+# The platform's own model of this SRAM has other ports, so the project's model stands in.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/memory/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "ldpc_engine"
+lef = "build/ldpc_engine/views/ldpc_engine.lef"
+gds = "build/ldpc_engine/layout/final.gds"
+lib = { slow = "build/ldpc_engine/views/ldpc_engine_SS.lib", typical = "build/ldpc_engine/views/ldpc_engine_TT.lib", fast = "build/ldpc_engine/views/ldpc_engine_FF.lib" }
+
+# Budgets of the ports that the specification's limits leave open. The core reset and scan
+# ports enter at the west edge into a first register there and take the ingress budget
+# (chain 16 and the AXI reset take the AXI4-Lite one in the SDC, which is longer). In shift
+# every port keeps its functional budget.
+[[timing.port]]
+name = "axi_rst_n"
+modes = ["func"]
+input_ns = [0.0, 1.290]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, and the RTL ties scan_out low"
