@@ -45,3 +45,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement, and the RTL ties scan_out low"
+
+# Entry 7 of the threshold table is the last one, so a weight above every earlier limit takes its
+# threshold whatever its own limit says, and the engine never reads those bits.
+[[allow]]
+what = "unread_input"
+names = ["cfg_threshold_table[98]", "cfg_threshold_table[99]", "cfg_threshold_table[100]",
+         "cfg_threshold_table[101]", "cfg_threshold_table[102]", "cfg_threshold_table[103]",
+         "cfg_threshold_table[104]", "cfg_threshold_table[105]", "cfg_threshold_table[106]",
+         "cfg_threshold_table[107]", "cfg_threshold_table[108]"]
+reason = "the weight limit of table entry 7 has no effect: a weight above the limits of entries 0 to 6 takes entry 7's threshold in any case"
