@@ -7,7 +7,7 @@ read_constraints_with_tree $sdc_files
 set_kit_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_for_timing $platform/rcx_patterns.rules $layout_dir/4_3_eco.spef
 report_stage 4_3_eco.before
 set setup_miss [expr {[sta::worst_slack_cmd max] < 0}]
 set hold_miss [expr {[worst_hold_both_modes] < 0}]
@@ -48,7 +48,7 @@ if {$setup_miss || $hold_miss || $limit_misses > 0} {
   detailed_route -output_drc $drc_report -verbose 1
   set violations [regexp -all -line {^\s*violation type} [read_file $drc_report]]
   puts "router_violations $violations"
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  extract_for_timing $platform/rcx_patterns.rules $layout_dir/4_3_eco.spef
 } else {
   puts "eco: the routed engine meets setup, hold and the limits; nothing to repair"
 }

@@ -51,7 +51,7 @@ if {$step eq "global"} {
   # The database and DEF are written before extraction, which drops the router's patches.
   save_stage 4_2_route
 
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  extract_for_timing $platform/rcx_patterns.rules $layout_dir/4_2_route.spef
   check_constraints 4_2_route
   report_stage 4_2_route
   set channel [open $report_dir/4_2_route.figures a]

@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $layout_dir/2_place.odb
 read_constraints $sdc_files
 set_kit_rc
+estimate_with_rules $platform/rcx_patterns.rules
 set block [ord::get_db_block]
 
 # SRAM clocks off the tree

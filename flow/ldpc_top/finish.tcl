@@ -24,8 +24,6 @@ write_db $layout_dir/final.odb
 write_def $layout_dir/final.def
 write_verilog $layout_dir/final.v
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $layout_dir/final.spef
-read_spef $layout_dir/final.spef
+extract_for_timing $platform/rcx_patterns.rules $layout_dir/final.spef
 check_constraints 5_final
 report_stage 5_final

@@ -126,6 +126,10 @@ if {$step eq "global"} {
   save_stage 2_1_global
 
 } else {
+  # From here on, estimates follow the extraction rules, which price the M7 wires over the
+  # engines as M7 rather than as the average wire.
+  estimate_with_rules $platform/rcx_patterns.rules
+
   # Tie cells
   # Synthesis leaves one tie cell for the constant half of every SRAM's write mask, 2,048 pins
   # across the die, which repair had split behind 2,047 buffers. Each load gets a tie cell of
@@ -142,10 +146,11 @@ if {$step eq "global"} {
   # Stream nets over the engines
   # A stream port's buffer stands at the die edge and its logic in the band, so the net
   # between them crosses an engine row, where only M7 is open. Each such net gets one strong
-  # driver at its far end (the input port's buffer, or a buffer added in the band for an
-  # output), is kept to M6 and M7 and is left whole by repair. Left to repair, each output net had
-  # become a chain of five BUFx2 up the strip beside the engine.
+  # driver (the input port's own buffer, or a buffer added in the band for an output), is
+  # kept to M6 and M7 and is left whole by repair. Left to repair, each output net
+  # had become a chain of five BUFx2 up the strip beside the engine.
   set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
   set crossing {}
   foreach port [ports_matching {ing_* egr_*}] {
     set bterm [$block findBTerm $port]
@@ -158,11 +163,10 @@ if {$step eq "global"} {
     foreach iterm [[$load getNet] getITerms] {
       if {[$iterm isOutputSignal]} { lassign [$iterm getAvgXY] found x y }
     }
-    set units [$block getDbUnitsPerMicron]
-    set driver_buffer [insert_buffer -buffer_cell $crossing_buffer \
+    insert_buffer -buffer_cell $crossing_buffer \
       -load_pins [get_pins [string map {[ \\[ ] \\]} [$port_buffer getName]]/A] \
       -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-      -buffer_name crossing -net_name crossing]
+      -buffer_name crossing -net_name crossing
     lappend crossing [$load getNet]
   }
   set crossing_nets {}
@@ -171,7 +175,6 @@ if {$step eq "global"} {
   }
   route_nets_on_layers $crossing_nets $crossing_layers
   set_dont_touch $crossing_nets
-  estimate_with_rules $platform/rcx_patterns.rules
   puts "stream nets over the engines: [llength $crossing] on $crossing_layers, each with one driver"
 
   # Repair and legal placement

@@ -10,6 +10,7 @@ if {$step eq "global"} {
 }
 read_constraints_with_tree $sdc_files
 set_kit_rc
+estimate_with_rules $platform/rcx_patterns.rules
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 
@@ -52,7 +53,7 @@ if {$step eq "global"} {
   # The database and DEF are written before extraction, which drops the router's patches.
   save_stage 4_2_route
 
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  extract_for_timing $platform/rcx_patterns.rules $layout_dir/4_2_route.spef
   check_constraints 4_2_route
   report_stage 4_2_route
   set channel [open $report_dir/4_2_route.figures a]

@@ -55,6 +55,13 @@ proc worst_hold_both_modes {} {
   return $worst
 }
 
+# Extracted parasitics for the timer, through a SPEF file of the stage
+proc extract_for_timing {rules spef} {
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef
+  read_spef $spef
+}
+
 # Every endpoint timed, every register clocked, no loop
 proc check_constraints {stage} {
   global report_dir
