@@ -26,3 +26,24 @@ SIM := poppy sim
 # macro_libs, ignored.
 equiv_command = tclsh tools/equiv.tcl top=$(1) "lists=$(2)" netlist=$(3) stages=$(4) \
   work=$(5) "libs=$(SLOW_LIBS)" threads=$(THREADS) $(6) 2>&1 | tee $(5)/equiv.log
+
+# ---- Own checks: simulator runs and power analysis (reset check, scan shift, idle power) ----
+# sim_run(file list, bench top, log, plusargs and options, netlist, include folders)
+# Runs start four-state from X. A netlist (fifth argument not empty) runs on the kit's cell
+# models without their specify blocks, so every cell is zero-delay. The simulator exits 0
+# after a printed BENCH FAIL, so a caller reads the log's last line as well as the exit code.
+# The simulator's own messages, which may come after the bench's last line, go to LOG.messages.
+SIM_OPTIONS := --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps --seed 1
+SIM_NETLIST_OPTIONS := -nospecify
+SIM_SECONDS := 1200
+sim_run = timeout $(SIM_SECONDS) $(SIM) -f $(1) --top $(2) $(SIM_OPTIONS) \
+  $(if $(5),$(SIM_NETLIST_OPTIONS)) $(addprefix -I ,$(6)) $(4) > $(3) 2> $(3).messages
+
+# sim_activity(SAIF file, scope, from ps, to ps)
+# Net toggles of the scope from a time on, in a run that the time limit ends. Both times are in
+# ticks of 1 ps.
+sim_activity = --activity $(1) --activity-scope $(2) --activity-from $(3) -timeout $(4)
+
+# Power of a routed netlist from pin activity
+POWER_ANALYSIS := openroad -no_init -no_splash -threads $(THREADS) -exit
+# ---- end of own checks ----
