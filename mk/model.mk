@@ -1,7 +1,8 @@
 # Code tables, reference model and test vectors
 
 MODEL_BUILD := build/model
-MODEL_CASES := configs.hex sustained.hex sustained.info mixed.hex mixed.info failing.hex failing.info
+MODEL_CASES := configs.hex sustained.hex sustained.info mixed.hex mixed.info failing.hex failing.info \
+  extra_configs.hex extra.hex extra.info
 
 .PHONY: code cases model-check
 

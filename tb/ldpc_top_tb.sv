@@ -5,16 +5,27 @@ module ldpc_top_tb;
   localparam int CHANNELS = 16;
   localparam int INGRESS_BEATS = 72;
   localparam int EGRESS_BEATS = 64;
-  localparam int CONFIGS = 3;
   localparam int CONFIG_WORDS = 10;
-  localparam int RECORD_LINES = INGRESS_BEATS + CONFIGS * (EGRESS_BEATS + 1);
   localparam int SUSTAINED_FRAMES = 64;
   localparam int MIXED_FRAMES = 64;
   localparam int FAILING_FRAMES = 32;
+  localparam int EXTRA_FRAMES = 48;
+
+  // cfg0 to cfg2 come from configs.hex and go with the sustained, mixed and
+  // failing sets. cfg3 to cfg5 come from extra_configs.hex and go with the
+  // extra set. A record holds the results of its own set's configurations.
+  localparam int BASE_CONFIGS = 3;
+  localparam int EXTRA_CONFIGS = 3;
+  localparam int CONFIGS = BASE_CONFIGS + EXTRA_CONFIGS;
+  localparam int RECORD_LINES = INGRESS_BEATS + BASE_CONFIGS * (EGRESS_BEATS + 1);
+  localparam int EXTRA_RECORD_LINES = INGRESS_BEATS + EXTRA_CONFIGS * (EGRESS_BEATS + 1);
 
   localparam int SET_SUSTAINED = 0;
   localparam int SET_MIXED = 1;
   localparam int SET_FAILING = 2;
+  localparam int SET_EXTRA = 3;
+
+  typedef logic [CONFIGS-1:0] config_mask;
 
   // Register map
   localparam logic [7:0] ADDR_ID = 8'h00;
@@ -237,16 +248,36 @@ module ldpc_top_tb;
   logic [127:0] sustained_words [SUSTAINED_FRAMES * RECORD_LINES];
   logic [127:0] mixed_words [MIXED_FRAMES * RECORD_LINES];
   logic [127:0] failing_words [FAILING_FRAMES * RECORD_LINES];
+  logic [127:0] extra_words [EXTRA_FRAMES * EXTRA_RECORD_LINES];
   logic [31:0] config_words [CONFIGS * CONFIG_WORDS];
 
   function automatic logic [127:0] vector_word(int set, int frame, int line);
-    int index;
-    index = frame * RECORD_LINES + line;
     case (set)
-      SET_SUSTAINED: return sustained_words[index];
-      SET_MIXED: return mixed_words[index];
-      default: return failing_words[index];
+      SET_SUSTAINED: return sustained_words[frame * RECORD_LINES + line];
+      SET_MIXED: return mixed_words[frame * RECORD_LINES + line];
+      SET_FAILING: return failing_words[frame * RECORD_LINES + line];
+      default: return extra_words[frame * EXTRA_RECORD_LINES + line];
     endcase
+  endfunction
+
+  function automatic int first_config(int set);
+    return (set == SET_EXTRA) ? BASE_CONFIGS : 0;
+  endfunction
+
+  function automatic int configs_in_set(int set);
+    return (set == SET_EXTRA) ? EXTRA_CONFIGS : BASE_CONFIGS;
+  endfunction
+
+  function automatic int record_lines(int set);
+    return (set == SET_EXTRA) ? EXTRA_RECORD_LINES : RECORD_LINES;
+  endfunction
+
+  function automatic bit has_result(int set, int config_index);
+    return config_index >= first_config(set) && config_index < first_config(set) + configs_in_set(set);
+  endfunction
+
+  function automatic int result_line(int set, int config_index);
+    return INGRESS_BEATS + (config_index - first_config(set)) * (EGRESS_BEATS + 1);
   endfunction
 
   function automatic logic [127:0] ingress_word(int set, int frame, int beat);
@@ -254,12 +285,12 @@ module ldpc_top_tb;
   endfunction
 
   function automatic logic [127:0] egress_word(int set, int frame, int config_index, int beat);
-    return vector_word(set, frame, INGRESS_BEATS + config_index * (EGRESS_BEATS + 1) + beat);
+    return vector_word(set, frame, result_line(set, config_index) + beat);
   endfunction
 
   function automatic logic [8:0] expected_status(int set, int frame, int config_index);
     logic [127:0] word;
-    word = vector_word(set, frame, INGRESS_BEATS + config_index * (EGRESS_BEATS + 1) + EGRESS_BEATS);
+    word = vector_word(set, frame, result_line(set, config_index) + EGRESS_BEATS);
     return word[8:0];
   endfunction
 
@@ -267,7 +298,8 @@ module ldpc_top_tb;
     case (set)
       SET_SUSTAINED: return SUSTAINED_FRAMES;
       SET_MIXED: return MIXED_FRAMES;
-      default: return FAILING_FRAMES;
+      SET_FAILING: return FAILING_FRAMES;
+      default: return EXTRA_FRAMES;
     endcase
   endfunction
 
@@ -275,7 +307,8 @@ module ldpc_top_tb;
     case (set)
       SET_SUSTAINED: return "sustained";
       SET_MIXED: return "mixed";
-      default: return "failing";
+      SET_FAILING: return "failing";
+      default: return "extra";
     endcase
   endfunction
 
@@ -291,7 +324,7 @@ module ldpc_top_tb;
   task automatic check_set(int set);
     logic [127:0] word;
     for (int frame = 0; frame < frames_in_set(set); frame++) begin
-      for (int line = 0; line < RECORD_LINES; line++) begin
+      for (int line = 0; line < record_lines(set); line++) begin
         word = vector_word(set, frame, line);
         if (word === SENTINEL) begin
           fail($sformatf("%s/%s.hex is short: frame %0d line %0d missing",
@@ -299,8 +332,8 @@ module ldpc_top_tb;
           return;
         end
       end
-      for (int config_index = 0; config_index < CONFIGS; config_index++) begin
-        word = vector_word(set, frame, INGRESS_BEATS + config_index * (EGRESS_BEATS + 1) + EGRESS_BEATS);
+      for (int config_index = first_config(set); config_index < first_config(set) + configs_in_set(set); config_index++) begin
+        word = vector_word(set, frame, result_line(set, config_index) + EGRESS_BEATS);
         if (word[127:9] != '0) begin
           fail($sformatf("%s/%s.hex frame %0d: status line for cfg%0d is not a 9-bit value",
                          cases, set_name(set), frame, config_index));
@@ -313,17 +346,21 @@ module ldpc_top_tb;
     foreach (sustained_words[i]) sustained_words[i] = SENTINEL;
     foreach (mixed_words[i]) mixed_words[i] = SENTINEL;
     foreach (failing_words[i]) failing_words[i] = SENTINEL;
+    foreach (extra_words[i]) extra_words[i] = SENTINEL;
     foreach (config_words[i]) config_words[i] = 32'hDEAD_BEEF;
     $readmemh({cases, "/sustained.hex"}, sustained_words);
     $readmemh({cases, "/mixed.hex"}, mixed_words);
     $readmemh({cases, "/failing.hex"}, failing_words);
-    $readmemh({cases, "/configs.hex"}, config_words);
+    $readmemh({cases, "/extra.hex"}, extra_words);
+    $readmemh({cases, "/configs.hex"}, config_words, 0, BASE_CONFIGS * CONFIG_WORDS - 1);
+    $readmemh({cases, "/extra_configs.hex"}, config_words, BASE_CONFIGS * CONFIG_WORDS);
     check_set(SET_SUSTAINED);
     check_set(SET_MIXED);
     check_set(SET_FAILING);
+    check_set(SET_EXTRA);
     foreach (config_words[i]) begin
       if (config_words[i] === 32'hDEAD_BEEF) begin
-        fail({cases, "/configs.hex is short"});
+        fail($sformatf("%s/%s is short", cases, i < BASE_CONFIGS * CONFIG_WORDS ? "configs.hex" : "extra_configs.hex"));
         break;
       end
     end
@@ -450,7 +487,7 @@ module ldpc_top_tb;
 
   // Egress monitor state
   int egress_beat [CHANNELS];
-  logic [2:0] egress_match [CHANNELS];
+  config_mask egress_match [CHANNELS];
   int egress_mismatch_beat [CHANNELS][CONFIGS];
   logic [127:0] egress_mismatch_data [CHANNELS][CONFIGS];
   logic [8:0] egress_status_first [CHANNELS];
@@ -484,9 +521,9 @@ module ldpc_top_tb;
 
   // Configurations a frame may use, from the cycle its beat 0 was offered and
   // the cycle its beat 71 was taken
-  function automatic logic [2:0] allowed_configs(int offer_cycle, int last_cycle);
+  function automatic config_mask allowed_configs(int offer_cycle, int last_cycle);
     int in_force;
-    logic [2:0] mask;
+    config_mask mask;
     in_force = 0;
     mask = '0;
     foreach (config_events[i]) begin
@@ -614,7 +651,7 @@ module ldpc_top_tb;
 
   task automatic egress_beat_taken(int k, int edge_index, logic [127:0] data, logic last, logic [8:0] status);
     sent_frame head;
-    logic [2:0] allowed;
+    config_mask allowed;
     int beat;
     delivered_frame record;
 
@@ -631,7 +668,7 @@ module ldpc_top_tb;
     beat = egress_beat[k];
 
     if (beat == 0) begin
-      egress_match[k] = 3'b111;
+      egress_match[k] = '1;
       egress_status_first[k] = status;
       egress_first_cycle[k] = edge_index;
     end
@@ -645,7 +682,8 @@ module ldpc_top_tb;
     end
     for (int c = 0; c < CONFIGS; c++) begin
       if (egress_match[k][c] &&
-          (data !== egress_word(head.set, head.frame, c, beat) ||
+          (!has_result(head.set, c) ||
+           data !== egress_word(head.set, head.frame, c, beat) ||
            status !== expected_status(head.set, head.frame, c))) begin
         egress_match[k][c] = 1'b0;
         egress_mismatch_beat[k][c] = beat;
@@ -662,8 +700,14 @@ module ldpc_top_tb;
       allowed = allowed_configs(head.offer_cycle, head.last_cycle);
       if ((allowed & egress_match[k]) == '0) begin
         for (int c = 0; c < CONFIGS; c++) begin
+          if (allowed[c] && !has_result(head.set, c)) begin
+            fail($sformatf("channel %0d frame %s[%0d] (offered %0d, sent %0d to %0d, configurations %06b): %s.hex holds no result for cfg%0d",
+                           k, set_name(head.set), head.frame, head.offer_cycle, head.first_cycle, head.last_cycle, allowed,
+                           set_name(head.set), c));
+            break;
+          end
           if (allowed[c]) begin
-            fail($sformatf("channel %0d frame %s[%0d] (offered %0d, sent %0d to %0d, configurations %03b): cfg%0d mismatch at beat %0d, got %032h status %03h, expected %032h status %03h",
+            fail($sformatf("channel %0d frame %s[%0d] (offered %0d, sent %0d to %0d, configurations %06b): cfg%0d mismatch at beat %0d, got %032h status %03h, expected %032h status %03h",
                            k, set_name(head.set), head.frame, head.offer_cycle, head.first_cycle, head.last_cycle, allowed, c,
                            egress_mismatch_beat[k][c], egress_mismatch_data[k][c], status,
                            egress_word(head.set, head.frame, c, egress_mismatch_beat[k][c]),
@@ -687,7 +731,7 @@ module ldpc_top_tb;
       end
       delivered.push_back(record);
       if (verbose) begin
-        $display("%0t channel %0d frame %s[%0d] offered %0d, sent %0d to %0d, left %0d to %0d, status %03h, configurations %03b, matched %03b",
+        $display("%0t channel %0d frame %s[%0d] offered %0d, sent %0d to %0d, left %0d to %0d, status %03h, configurations %06b, matched %06b",
                  $realtime, k, set_name(head.set), head.frame, head.offer_cycle, head.first_cycle, head.last_cycle,
                  egress_first_cycle[k], edge_index, status, allowed, egress_match[k]);
       end

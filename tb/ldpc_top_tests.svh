@@ -1,6 +1,14 @@
 // Test sequences of ldpc_top_tb, included inside the module
 
   localparam int WORKLOAD_FRAMES = 8;
+  localparam int STEADY_FRAME_CYCLES = 288;
+  localparam int LOAD_END_FRAMES = 8;
+  localparam int LOAD_END_CYCLES = 73;
+  localparam int LONG_LIMIT = 240;
+  localparam int LONG_CONFIG = 5;
+  localparam int LONG_FRAMES = 4;
+  localparam int EXTRA_WEIGHT = 4;
+  localparam int EXTRA_CLEAN = 46;
 
   // The random draws are made one statement at a time, because the order in
   // which a simulator evaluates the arguments of one call is not defined.
@@ -19,6 +27,7 @@
     real worst_average;
     int worst_channel;
     int worst_interval;
+    int interval_channel;
     int count;
     real ingress_rate [2];
     real egress_rate [2];
@@ -46,6 +55,7 @@
     worst_average = 0.0;
     worst_channel = 0;
     worst_interval = 0;
+    interval_channel = 0;
     ingress_rate = '{1.0e9, 0.0};
     egress_rate = '{1.0e9, 0.0};
     window_from = 0.0;
@@ -64,6 +74,7 @@
       for (int index = 3; index < count; index++) begin
         if (last_cycles[k][index] - last_cycles[k][index - 1] > worst_interval) begin
           worst_interval = last_cycles[k][index] - last_cycles[k][index - 1];
+          interval_channel = k;
         end
       end
       rate = real'(INGRESS_BEATS * (count - 3)) / real'(ingress_last_cycles[k][count - 1] - ingress_last_cycles[k][2]);
@@ -94,6 +105,10 @@
       if (rate > burst_rate[1]) burst_rate[1] = rate;
     end
     $display("egress within a frame (beats 0 to 63): %0.4f to %0.4f beats per cycle", burst_rate[0], burst_rate[1]);
+    if (worst_interval > STEADY_FRAME_CYCLES) begin
+      fail($sformatf("steady state: channel %0d delivered two frames %0d cycles apart, the target is %0d",
+                     interval_channel, worst_interval, STEADY_FRAME_CYCLES));
+    end
     $display("FIGURE frame_cycles %0d", int'($ceil(worst_average)));
     $display("FIGURE workload_from_ns %0d", int'($floor(window_from)));
     $display("FIGURE workload_to_ns %0d", int'($floor(window_to)));
@@ -156,11 +171,13 @@
     check_counters("single");
   endtask
 
-  // Failing frames and an iteration limit of zero
+  // Failing frames, an iteration limit of zero and one of 240
   task automatic test_failing();
     int pair;
+    int first_index [CHANNELS];
+    int interval;
 
-    watchdog_cycles = 12000;
+    watchdog_cycles = 32000;
     for (int index = 0; index < FAILING_FRAMES / 2; index++) begin
       if (expected_status(SET_FAILING, 2 * index, 0) !== 9'h008 ||
           expected_status(SET_FAILING, 2 * index + 1, 0) !== 9'h100 ||
@@ -169,6 +186,17 @@
         fail($sformatf("failing.hex pair %0d: statuses %03h %03h under cfg0 and %03h %03h under cfg2, expected 008 100 000 100",
                        index, expected_status(SET_FAILING, 2 * index, 0), expected_status(SET_FAILING, 2 * index + 1, 0),
                        expected_status(SET_FAILING, 2 * index, 2), expected_status(SET_FAILING, 2 * index + 1, 2)));
+      end
+    end
+    for (int frame = 0; frame < LONG_FRAMES; frame++) begin
+      if (expected_status(SET_EXTRA, frame, LONG_CONFIG) !== 9'(LONG_LIMIT)) begin
+        fail($sformatf("extra.hex frame %0d: status %03h under cfg%0d, expected %03h",
+                       frame, expected_status(SET_EXTRA, frame, LONG_CONFIG), LONG_CONFIG, 9'(LONG_LIMIT)));
+      end
+    end
+    for (int frame = EXTRA_CLEAN; frame < EXTRA_FRAMES; frame++) begin
+      if (expected_status(SET_EXTRA, frame, LONG_CONFIG) !== 9'h100) begin
+        fail($sformatf("extra.hex frame %0d is not clean", frame));
       end
     end
 
@@ -211,6 +239,39 @@
     wait_drained(1500, "limit 0");
     check_counters("failing under cfg2");
     reg_check(ADDR_IRQ_STATUS, 32'h3, "failing under cfg2");
+
+    // Frames that end at their load, one after another
+    for (int k = 0; k < CHANNELS; k++) begin
+      first_index[k] = last_cycles[k].size();
+      for (int index = 0; index < LOAD_END_FRAMES; index++) send(k, SET_FAILING, (2 * k + index) % FAILING_FRAMES);
+    end
+    wait_drained(LOAD_END_FRAMES * LOAD_END_CYCLES + 500, "limit 0, back to back");
+    for (int k = 0; k < CHANNELS; k++) begin
+      for (int index = first_index[k] + 2; index < last_cycles[k].size(); index++) begin
+        interval = last_cycles[k][index] - last_cycles[k][index - 1];
+        if (interval > LOAD_END_CYCLES) begin
+          fail($sformatf("channel %0d: frames ending at their load %0d cycles apart, expected %0d",
+                         k, interval, LOAD_END_CYCLES));
+          break;
+        end
+      end
+    end
+    check_counters("back to back under cfg2");
+
+    // Limit 240: a heavy frame on one engine of each quarter, clean frames on the others
+    configure(LONG_CONFIG);
+    wait_cycles(2 * SETTLE_CYCLES);
+    for (int k = 0; k < CHANNELS; k++) begin
+      if (k % 5 == 0) begin
+        send(k, SET_EXTRA, k / 5);
+        send(k, SET_EXTRA, EXTRA_CLEAN);
+      end else begin
+        send(k, SET_EXTRA, EXTRA_CLEAN + k % 2);
+        send(k, SET_EXTRA, EXTRA_CLEAN + 1 - k % 2);
+      end
+    end
+    wait_drained(LONG_LIMIT * INGRESS_BEATS + 1000, "limit 240");
+    check_counters("failing under cfg5");
 
     // Back to the default limit
     configure(0);
@@ -335,9 +396,12 @@
   endtask
 
   // Every frame of the mixed set on every engine, half under cfg0 and half
-  // under cfg1, with the start rotated from channel to channel
+  // under cfg1, with the start rotated from channel to channel. Then every
+  // frame of the extra set under cfg3 and under cfg4, on two different
+  // engines. Under cfg4 each engine takes one of the frames whose load weight
+  // sits on a limit (frames 4 to 19).
   task automatic test_all_frames();
-    watchdog_cycles = 30000;
+    watchdog_cycles = 40000;
     for (int half = 0; half < 2; half++) begin
       if (half == 1) begin
         configure(1);
@@ -349,6 +413,16 @@
         end
       end
       wait_drained(14000, "all frames");
+    end
+    for (int phase = 0; phase < 2; phase++) begin
+      configure(BASE_CONFIGS + phase);
+      wait_cycles(2 * SETTLE_CYCLES);
+      for (int k = 0; k < CHANNELS; k++) begin
+        for (int index = 0; index < EXTRA_FRAMES / CHANNELS; index++) begin
+          send(k, SET_EXTRA, (k + CHANNELS * index + EXTRA_WEIGHT * phase) % EXTRA_FRAMES);
+        end
+      end
+      wait_drained(6000, "extra frames");
     end
     check_counters("all frames");
   endtask
@@ -757,7 +831,7 @@
     configure(1);
     wait_drained(12000, "commit");
 
-    count = '{0, 0, 0};
+    count = '{default: 0};
     either = 0;
     foreach (delivered[i]) begin
       if (delivered[i].config_index >= 0) count[delivered[i].config_index]++;
