@@ -262,23 +262,29 @@ cycle after the last group's decision.
 Area budget
 -----------
 
-==========================  ==================================================  ===========
-unit                        contents                                            rough cells
-==========================  ==================================================  ===========
-syndrome bank and aligner   1,024 flops, 16 row selects, 16 rotators, 512-bit         8,200
-                            aligned register
-bypass                      16 selects and rotators of 32 bits, XOR                   4,400
-bit lanes                   128 counters and compares, hard decision update           1,700
-incremental update          16 inverse rotators, row merge, load row update           7,000
-threshold unit              weight adder tree, table, zero test                       2,500
-sequencer                   schedule, load, iteration and egress control,             3,500
-                            configuration register
-logic in all                                                                         27,300
-port buffers, tree, repair  about 800 port buffers and 10%                            3,500
-==========================  ==================================================  ===========
+The plan's budget and the first synthesis (runs, "First synthesis") compare as follows.
 
-The engine has about 2,800 flops. These are estimates, and the first synthesis
-replaces them.
+==========================  ==================================================  =======  ==========
+unit                        contents                                            plan     synthesis
+==========================  ==================================================  =======  ==========
+syndrome bank and aligner   1,024 flops, 16 row selects, 16 rotators, 512-bit     8,200      11,008
+                            aligned register
+bypass                      16 selects and rotators of 32 bits, XOR               4,400       3,664
+bit lanes                   128 counters and compares, hard decision update       1,700       1,503
+incremental update          16 inverse rotators, row merge, load row update       7,000       4,902
+threshold unit              weight adder tree, table, zero test                   2,500       2,253
+sequencer                   schedule, load, iteration and egress control,         3,500       3,143
+                            configuration register
+other                       SRAM read, ingress head, write-back and egress                    3,144
+                            registers, root clock gate
+logic in all                                                                     27,300      29,617
+port buffers, tree, repair  about 800 port buffers and 10%                        3,500
+==========================  ==================================================  =======  ==========
+
+The plan expected about 2,800 flops, and the first synthesis has 3,444. The
+extra ones are the later write stage (137), the ingress head register (128), a
+third egress register that lets the row interlock decide a cycle ahead (130),
+the registered schedule fields (400) and copies of the lane threshold (21).
 
 
 Frame timeline
