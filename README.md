@@ -50,7 +50,37 @@ macro a typical corner only.
 
 ### Closed and open
 
-CLOSED_OPEN
+Closed:
+
+* The specification, the interface, the integration notes and the review table, with a row
+  for each finding of the plan's review and for three later cases (the branch clock gate's
+  busy term, SRAM writes one stage later, and the restart rule after a core reset).
+* The code generator with its rule check, which rejects seven bad tables, the reference
+  model and the vector sets that the testbench reads.
+* The RTL of both levels at full size with B = 4, bit-exact to the model in every testbench
+  run, at 288 cycles per three-iteration frame.
+* The testbench: 12 runs, `signoff run --only lock,design,bench,mutants` passes at both
+  levels (mutants 27 of 30 and 18 of 20 at the engine, 28 of 30 and 20 of 20 at the top
+  before the last test additions), and coverage reached 100% of lines and branches at the
+  top in an earlier run.
+* Constraints for modes func and shift at both levels, which `signoff run --early` passes.
+* Placement of both levels within the placed-timing target, the engine's clock tree,
+  routing, GDS and views, and a whole sign-off run of the engine that passed every check
+  but the four behind its timing audit.
+* Own checks with their bad-input runs: reset from X at both levels, SLVT share, the
+  engine's scan shift, and the engines' share of idle power.
+
+Open, each with its row in `signoff/pending` where the sign-off command judges it:
+
+* The engine's timing audit (sdc, constrained, exceptions, clocks) did not end within the
+  time the command allows; its slack check passed in both modes at both corners.
+* The top's detailed route leaves 4,248 violations at the SRAMs' pin edges, so the top has
+  no GDS and no whole sign-off run. Its own logic is 29,374 cells against a planned 28,000
+  (the size check allows 1.5 times); the egress buffers' register that keeps the last beat
+  sent costs about 5,000 of them.
+* Not run yet: flat timing of the hierarchy, the top's IR drop and the sum of both levels'
+  drops, idle power with the top's own cells and the SRAMs, the scan shift of the top's
+  final netlist, and coverage in CI. RTL freeze is not declared.
 
 ## Building
 
