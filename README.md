@@ -60,8 +60,9 @@ Closed:
 * The RTL of both levels at full size with B = 4, bit-exact to the model in every testbench
   run, at 288 cycles per three-iteration frame.
 * The testbench: 12 runs, `signoff run --only lock,design,bench,mutants` passes at both
-  levels (mutants 27 of 30 and 18 of 20 at the engine, 28 of 30 and 20 of 20 at the top
-  before the last test additions), and coverage reached 100% of lines and branches at the
+  levels (mutants 27 of 30 and 18 of 20 at the engine, 29 of 30 and 20 of 20 at the top;
+  the remaining survivors change only clock-gate enables or the engine's busy flag, which
+  the ports do not show), and coverage reached 100% of lines and branches at the
   top in an earlier run.
 * Constraints for modes func and shift at both levels, which `signoff run --early` passes.
 * Placement of both levels within the placed-timing target, the engine's clock tree,
@@ -90,7 +91,7 @@ Verilator, OpenROAD, KLayout, Python 3, and the team's synthesis, layout, simula
 equivalence tools. [tools/README.rst](tools/README.rst) says which tool runs each step and
 which versions were used; everything tool-specific is in `tools/`.
 
-The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs the lock
+The test command is `make ci`, which `.ci/run` calls on a clean checkout (about 18 minutes on 15 cores). It runs the lock
 check, `signoff run --only lock,design,bench,mutants` at both levels, the model's checks,
 synthesis of both levels, the engine's flow through global placement, the equivalence check
 of that netlist against the RTL, `signoff run --early` at both levels and the floorplan
