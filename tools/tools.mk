@@ -13,6 +13,7 @@ synth_command = gatesyn --run-record $(4)/run.json tools/synth.tcl \
 # Place and route, batch mode, with the hook file for the options of its own
 PNR := laypnr -no_init -no_splash -threads $(THREADS) -exit
 PNR_HOOKS := tools/layout_hooks.tcl
+ROUTE_HOOKS := tools/route_hooks.tcl
 
 # Pictures of a layout (read_def, save_image), without a window
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
