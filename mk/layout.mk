@@ -116,16 +116,16 @@ clock-top: place-top
 	$(call stage,$(TOP_LAYOUT)/stamps/clock,$(TOP_LAYOUT)/2_place.odb $(TOP_STEP) flow/ldpc_top/clock.tcl,$(TOP_LAYOUT)/3_clock.odb $(TOP_LAYOUT)/3_clock.def,$(call layout_run,TOP,ldpc_top/clock.tcl,3_clock,$(TOP_RUN)))
 
 route-top: clock-top
-	$(call stage,$(TOP_LAYOUT)/stamps/global_route,$(TOP_LAYOUT)/3_clock.odb $(TOP_STEP) flow/ldpc_top/route.tcl,$(TOP_LAYOUT)/4_1_global_route.odb $(TOP_LAYOUT)/4_1_global_route.def,$(call layout_run,TOP,ldpc_top/route.tcl,4_1_global_route,$(TOP_RUN) ROUTE_STEP=global))
-	$(call stage,$(TOP_LAYOUT)/stamps/route,$(TOP_LAYOUT)/4_1_global_route.odb $(TOP_STEP) flow/ldpc_top/route.tcl,$(TOP_LAYOUT)/4_2_route.odb $(TOP_LAYOUT)/4_2_route.def,$(call layout_run,TOP,ldpc_top/route.tcl,4_2_route,$(TOP_RUN) ROUTE_STEP=detail))
+	$(call stage,$(TOP_LAYOUT)/stamps/global_route,$(TOP_LAYOUT)/3_clock.odb $(TOP_STEP) flow/ldpc_top/route.tcl flow/ldpc_top/route_aids.tcl $(ROUTE_HOOKS),$(TOP_LAYOUT)/4_1_global_route.odb $(TOP_LAYOUT)/4_1_global_route.def,$(call layout_run,TOP,ldpc_top/route.tcl,4_1_global_route,$(TOP_RUN) ROUTE_HOOKS=$(ROUTE_HOOKS) ROUTE_STEP=global))
+	$(call stage,$(TOP_LAYOUT)/stamps/route,$(TOP_LAYOUT)/4_1_global_route.odb $(TOP_STEP) flow/ldpc_top/route.tcl flow/ldpc_top/route_aids.tcl $(ROUTE_HOOKS),$(TOP_LAYOUT)/4_2_route.odb $(TOP_LAYOUT)/4_2_route.def,$(call layout_run,TOP,ldpc_top/route.tcl,4_2_route,$(TOP_RUN) ROUTE_HOOKS=$(ROUTE_HOOKS) ROUTE_STEP=detail))
 
 eco-top: route-top
-	$(call stage,$(TOP_LAYOUT)/stamps/eco,$(TOP_LAYOUT)/4_2_route.odb $(TOP_STEP) flow/ldpc_top/eco.tcl,$(TOP_LAYOUT)/4_3_eco.odb $(TOP_LAYOUT)/4_3_eco.def,$(call layout_run,TOP,ldpc_top/eco.tcl,4_3_eco,$(TOP_RUN)))
+	$(call stage,$(TOP_LAYOUT)/stamps/eco,$(TOP_LAYOUT)/4_2_route.odb $(TOP_STEP) flow/ldpc_top/eco.tcl flow/ldpc_top/route_aids.tcl $(ROUTE_HOOKS),$(TOP_LAYOUT)/4_3_eco.odb $(TOP_LAYOUT)/4_3_eco.def,$(call layout_run,TOP,ldpc_top/eco.tcl,4_3_eco,$(TOP_RUN) ROUTE_HOOKS=$(ROUTE_HOOKS)))
 
 TOP_FINAL := $(foreach type,odb def v spef,$(TOP_LAYOUT)/final.$(type))
 
 finish-top: eco-top
-	$(call stage,$(TOP_LAYOUT)/stamps/finish,$(TOP_LAYOUT)/4_3_eco.odb $(TOP_STEP) flow/ldpc_top/finish.tcl,$(TOP_FINAL),$(call layout_run,TOP,ldpc_top/finish.tcl,5_final,$(TOP_RUN)))
+	$(call stage,$(TOP_LAYOUT)/stamps/finish,$(TOP_LAYOUT)/4_3_eco.odb $(TOP_STEP) flow/ldpc_top/finish.tcl flow/ldpc_top/route_aids.tcl $(ROUTE_HOOKS),$(TOP_FINAL),$(call layout_run,TOP,ldpc_top/finish.tcl,5_final,$(TOP_RUN) ROUTE_HOOKS=$(ROUTE_HOOKS)))
 
 # The fakeregfile has no layout in the platform, so it stays an empty cell.
 gds-top: finish-top gds-engine

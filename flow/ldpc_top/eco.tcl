@@ -1,6 +1,7 @@
 # ldpc_top ECO on the routed database: repair what the extracted wires still miss
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] route_aids.tcl]
 
 read_db $layout_dir/4_2_route.odb
 read_constraints_with_tree $sdc_files
@@ -45,8 +46,7 @@ if {$setup_miss || $hold_miss || $limit_misses > 0} {
 
   set drc_report $report_dir/4_3_eco.drc.rpt
   file delete $drc_report
-  detailed_route -output_drc $drc_report -verbose 1
-  set violations [regexp -all -line {^\s*violation type} [read_file $drc_report]]
+  set violations [route_to_end $drc_report 3]
   puts "router_violations $violations"
   extract_for_timing $platform/rcx_patterns.rules $layout_dir/4_3_eco.spef
 } else {

@@ -1,10 +1,12 @@
 # ldpc_top routing: global route with repair, then detailed route to M7
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] route_aids.tcl]
 
 set step $::env(ROUTE_STEP)
 if {$step eq "global"} {
   read_db $layout_dir/3_clock.odb
+  block_sram_pin_vias
 } else {
   read_db $layout_dir/4_1_global_route.odb
 }
@@ -47,8 +49,7 @@ if {$step eq "global"} {
   # Detailed route
   set drc_report $report_dir/4_2_route.drc.rpt
   file delete $drc_report
-  detailed_route -output_drc $drc_report -verbose 1
-  set violations [regexp -all -line {^\s*violation type} [read_file $drc_report]]
+  set violations [route_to_end $drc_report 3]
 
   # The database and DEF are written before extraction, which drops the router's patches.
   save_stage 4_2_route
