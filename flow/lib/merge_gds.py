@@ -3,6 +3,7 @@
 # Run as: klayout -zz -r merge_gds.py -rd design=NAME -rd layout_def=FILE -rd lefs="..." -rd gds="..."
 #   -rd tech=PLATFORM.lyt -rd out=FILE.gds [-rd allow_empty=REGEX]
 
+import os
 import re
 import sys
 
@@ -14,7 +15,8 @@ def merge(design, def_path, lef_paths, gds_paths, tech_path, out_path, allow_emp
     technology = pya.Technology()
     technology.load(tech_path)
     options = technology.load_layout_options
-    options.lefdef_config.lef_files = lef_paths
+    # The reader takes relative LEF paths from the DEF's folder, so they are made absolute.
+    options.lefdef_config.lef_files = [os.path.abspath(path) for path in lef_paths]
     options.lefdef_config.read_lef_with_def = False
 
     layout = pya.Layout()
