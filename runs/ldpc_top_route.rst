@@ -1,13 +1,16 @@
 Top clock trees and routing
 ===========================
 
-The top was taken from its netlist to a detailed route with ``make route-top``, on the
-netlist of ``make synth-top`` (28,850 cells with the 16 engines and 64 SRAMs, 11,717 flops)
-and the views of the routed engine (``make views-engine``). The die is 667.44 x 332.64 um,
-since the engine's outline follows its netlist. Global routing ended with no overflow and
-setup met, but detailed routing left 4,248 violations at the SRAMs' pin edges, and the run
-stopped there. Every figure rests on the engine's abstract and on the SRAM's typical-only
-view, so all of them are estimates.
+The top was taken from its netlist to GDS with ``make gds-top``, on the netlist of
+``make synth-top`` (28,850 cells with the 16 engines and 64 SRAMs, 11,717 flops) and the
+views of the routed engine (``make views-engine``). The die is 667.44 x 332.64 um, since the
+engine's outline follows its netlist. The first detailed route, on commit 1115eaf, left
+4,248 violations at the SRAMs' pin edges. With the SRAM pin strips blocked on M5 (commit
+65dc59c) the route closed with no violation, and the ECO stage found nothing to repair.
+Every timing figure rests on the engine's Liberty views and on the SRAM's typical-only view.
+
+.. image:: ldpc_top_route.png
+   :alt: The routed top: two rows of eight engines, the SRAM band between them, stream wires on M7 over the engines
 
 Placement
 ---------
@@ -73,8 +76,8 @@ register arrivals agree at the slow corner::
 Setup is repaired in functional mode, since with ``scan_en`` free its tree from the west
 edge missed the 1,176 ps period by 3 ns, which only the shift mode asks it to meet at 10 ns.
 
-Routing and what failed
------------------------
+Routing
+-------
 
 The clock and route stages first estimated wires by the average wire of ``set_wire_rc``,
 which gives the long M6 and M7 wires of the top two to three times their resistance. Repair
@@ -83,31 +86,51 @@ output to its west register (1,070 ps, setup missed by 254 ps), and buffered som
 other nets. With the extraction rules behind the estimates in every stage, as in
 placement, global routing met setup:
 
-=====================  =============  =============  ================  ==============
-Figure                 Placed         Clock tree     Global route      Detailed route
-=====================  =============  =============  ================  ==============
-WNS (ns)               +0.002         +0.031         +0.003            not extracted
-TNS (ns)               0              0              0                 not extracted
-Worst hold (ns)        +0.008         +0.001         +0.010            not extracted
-Hold buffers           0              11,045         11,565 more
-Overflow               not run        not run        0                 
-Router violations      not run        not run        not run           4,248
-Cells (no taps)        45,711         60,361         76,851            76,851
-Utilization            75.2%          75.9%          76.5%             76.5%
-=====================  =============  =============  ================  ==============
+=====================  =========  ==========  ============  ==============  =========
+Figure                 Placed     Clock tree  Global route  Detailed route  Final
+=====================  =========  ==========  ============  ==============  =========
+WNS (ns)               +0.002     +0.031      +0.008        +0.004          +0.004
+TNS (ns)               0          0           0             0               0
+Worst hold (ns)        +0.008     +0.001      +0.010        +0.005          +0.005
+Hold buffers           0          11,045      12,129 more
+Router violations      not run    not run     not run       0               0
+Cells (no taps, fill)  45,711     60,361      76,710        76,710          76,710
+Utilization            75.2%      75.9%       76.4%         76.4%           76.4%
+=====================  =========  ==========  ============  ==============  =========
 
-Global routing left 15 gcell edges, and 169 after repair, one track over the 25% reserve,
-all with free tracks. The open items, worst first:
+Global route, detailed route and final are from commit 65dc59c (global and detailed route
+timing on the estimates and on extracted wires respectively, the worst of both modes and
+both corners). Global routing left 111 gcell edges one track over the 25% reserve after
+repair, all with free tracks.
 
-- Detailed routing left 4,248 violations (2,355 metal spacing, 1,001 shorts and 662
-  end-of-line keep-outs on M4 among them), nearly all where signal wires meet an SRAM's pins
-  and its supply rails. The fakeregfile's pins are 24 nm squares at its west edge on M4, and
-  its own M4 rails begin 24 nm east of them, in line with some of the pins, so a wire that
-  lands on such a pin comes within the rail's spacing or onto it. Extraction then refused
-  the layout (``RCX-0577 852 faults of the layout``), so the routed top has no timing yet.
-  The cure has to give the pins room, in the macro's placement and grid or in the way the
-  router enters them.
-- Hold repair added about 22,600 buffers. Each input port has a minimum delay of 0 from the
+SRAM pins
+---------
+
+The first detailed route left 4,248 violations (2,355 metal spacing, 1,001 shorts and 662
+end-of-line keep-outs on M4 among them), 4,021 of them within 0.1 um of an SRAM's west
+edge::
+
+  NEW M5 ( 65724 127116 ) ( * 129660 )
+  NEW M4 ( 65724 129660 ) VIA45
+  + ROUTED M4 ( 65730 129660 ) RECT ( 5 -12 55 12 )
+
+The fakeregfile's pins are 24 nm squares on M4 at x = 0 to 0.024 um, its M4 supply rails
+start at x = 0.048 um in line with some of them, and its M4 obstruction starts at 0.1 um.
+The router entered the pins from M5. The via's M4 enclosure (46 nm) already reaches 11 nm
+past the pin, and the minimum-area patch that the router then adds runs east to 0.067 um,
+onto the rail. Extraction refused the layout (``RCX-0577 852 faults of the layout``).
+
+The route stage now puts an M5 blockage over each SRAM's pin strip (x = 0 to 0.1 um, full
+height) before global routing, so every pin is entered by an M4 wire from the west, and the
+finish stage removes the 64 blockages before the final views. Detailed routing then left
+47 markers (27 dead ends where more nets than tracks met, a few end-of-line and minimum-area
+markers). The router's mending step cleared all but three shorts between crossing nets on
+M7 at the die's east edge, over engine 15, and one round of rerouting those four nets from
+their guides cleared those. The route stage does both and fails if any marker is left.
+
+Open items and notes, worst first:
+
+- Hold repair added about 23,200 buffers. Each input port has a minimum delay of 0 from the
   mean arrival, and with a clk tree of 760 ps the 5% derates on the reference register and
   on the capturing register, in different branches, cost about 75 ps at each corner, so an
   ingress input needs well over 100 ps of delay at the fast corner. At the fast corner the
@@ -116,12 +139,18 @@ all with free tracks. The open items, worst first:
 - The branch gate's enable takes ``ing_valid`` (and ``egr_ready`` at the buffers' gates)
   straight from the port, with the gate about 300 ps above the registers that the port
   budget counts from. In an earlier run of this flow they missed by 15 to 50 ps. On the last
-  global routes all of setup met, with 2.5 ps at the worst end.
+  global routes all of setup met, and the worst setup path of the final layout is still this
+  one (``egr_ready[8]`` to a spare-data gate of channel 8, +4 ps).
 - The clk tree is deep: 12 buffers from the pin to a branch gate. A planned trunk along the
   band would shorten every latency above, and with it the derate loss.
-- The nets that the engines' scan outputs leave behind keep the port's name
-  (``scan_out[k]``), which the netlist writer renames with a warning.
+- The nets that the engines' scan outputs leave behind kept the ports' names
+  (``scan_out[k]``), which the netlist writer changed in the netlist but not in the
+  parasitics. The finish stage now renames them (``scan_out_K_unbuffered``) and gives the
+  ports' nets the ports' names.
+- The router warns (DRT-9999) that at 5 SRAM pins no wire ends half a width inside the pin
+  (first: ``g_channel[11].u_ram3.u_macro/wmask_in[57]``), so that a merge of macro and top
+  might not join them. The SRAM has no layout of its own in the GDS, so only the sign-off
+  run's LVS can judge this.
 
-The ECO round, fill, GDS and the top's sign-off run were not reached, and the top was not
-signed off. The engine's views are from its final layout, but no flat
-timing across the levels was run.
+The top's whole sign-off run and the flat timing across the levels have their own records
+(runs/README.rst).
