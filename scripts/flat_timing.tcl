@@ -1,0 +1,210 @@
+# Flat timing of a design with its hardened blocks, at one corner in one mode
+
+set design $::env(DESIGN)
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set out_dir $::env(OUT_DIR)
+file mkdir $out_dir
+set started [clock seconds]
+set faults {}
+
+proc fault {message} {
+  global faults
+  lappend faults $message
+  puts "FAIL: $message"
+}
+
+proc need_file {path} {
+  if {![file isfile $path] || [file size $path] == 0} {
+    puts "FAIL: $path is missing or empty"
+    exit 1
+  }
+}
+
+proc step {name} {
+  global started
+  puts "---- $name ([expr {[clock seconds] - $started}] s)"
+}
+
+# Runs a command and counts the warnings and errors that it prints
+proc count_warnings {command} {
+  sta::redirect_string_begin
+  set failed [catch {uplevel 1 $command} message]
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  if {$failed} {
+    error $message
+  }
+  return [regexp -all -line {^(\[(WARNING|ERROR)|(Warning|Error)\M)} $text]
+}
+
+# Cells and the blocks' own views at this corner alone
+# Two corners in one session would mix their delays on generated and divided clocks.
+step "libraries"
+source [file join [file dirname [info script]] .. flow lib kit.tcl]
+foreach lib $::env(EXTRA_LIBS) {
+  need_file $lib
+}
+read_kit_corners [list $corner] [dict create $corner $::env(EXTRA_LIBS)]
+
+# Netlists
+# The hierarchy stays, so that each block's SPEF is read at its instance's path and the timer
+# joins each net's parasitics across the block's pins.
+step "netlists"
+foreach netlist $::env(NETLISTS) {
+  need_file $netlist
+  read_verilog $netlist
+}
+link_design $design
+
+# Block instances, by name from the netlists' text
+set block_spefs {}
+set instances {}
+foreach pair $::env(BLOCK_SPEFS) {
+  lassign [split $pair =] module spef
+  need_file $spef
+  set found {}
+  foreach netlist $::env(NETLISTS) {
+    set channel [open $netlist r]
+    set text [read $channel]
+    close $channel
+    foreach {match name} [regexp -all -inline -line "^\\s*$module\\s+(\\S+)\\s*\\(" $text] {
+      lappend found [string trimleft $name \\]
+    }
+  }
+  if {[llength $found] == 0} {
+    fault "no instance of $module in the netlists"
+  }
+  foreach name $found {
+    set instance [sta::find_instance $name]
+    if {$instance eq "NULL"} {
+      fault "instance $name of $module is not in the linked design"
+      continue
+    }
+    lappend block_spefs $name $spef
+    lappend instances $instance
+  }
+  puts "$module: [llength $found] instances"
+}
+
+# Parasitics, each block's once for every instance
+# A warning here means that the SPEF and the netlist disagree on a name.
+proc read_parasitics {} {
+  global block_spefs
+  set top_spef $::env(SPEF)
+  need_file $top_spef
+  set warnings [count_warnings [list read_spef $top_spef]]
+  foreach {path spef} $block_spefs {
+    incr warnings [count_warnings [list read_spef -path $path $spef]]
+  }
+  return $warnings
+}
+
+step "parasitics"
+set spef_warnings [read_parasitics]
+if {$spef_warnings > 0} {
+  fault "$spef_warnings warnings while reading the parasitics"
+}
+
+# Constraints behind the built clock tree
+# Delay calculation runs once before the SDC, so that the libraries' own warnings stay out of
+# its count. A load that the SDC sets after read_spef is timed wrongly until the SPEF is read
+# again, so every SPEF is read a second time. Reading the top's alone would drop the blocks'
+# share of each net that crosses a block's pins.
+step "constraints"
+report_worst_slack > /dev/null
+set ::clock_tree_built 1
+set sdc $::env(SDC)
+need_file $sdc
+set sdc_warnings [count_warnings [list read_sdc $sdc]]
+if {$sdc_warnings > 0} {
+  fault "$sdc raised $sdc_warnings warnings while being read"
+}
+set_propagated_clock [all_clocks]
+step "parasitics again"
+read_parasitics
+
+# Every driver annotated
+step "annotation"
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+puts $annotation
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
+    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  fault "unparsed annotation report"
+} elseif {$unannotated > 0 || $partial > 0} {
+  fault "$unannotated unannotated and $partial partially unannotated drivers"
+  report_parasitic_annotation -report_unannotated > $out_dir/unannotated.rpt
+}
+
+# Slack
+step "slack"
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+  -fields {fanout capacitance slew} -digits 3 > $out_dir/setup.rpt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+  -fields {fanout capacitance slew} -digits 3 > $out_dir/hold.rpt
+
+set figures {}
+set paths {}
+foreach {check delay} {setup max hold min} {
+  set worst [sta::worst_slack_cmd $delay]
+  set failing [sta::endpoint_violation_count $delay]
+  set ends [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 1]
+  if {[llength $ends] == 0 || abs($worst) > 1e-6} {
+    fault "no $check path"
+    continue
+  }
+  set path [lindex $ends 0]
+  if {abs([$path slack] - $worst) > 1e-13} {
+    fault "the worst $check path's slack differs from the worst slack"
+  }
+  set slack [format %.3f [expr {$worst * 1e9}]]
+  lappend figures ${check}_${mode}_${corner}_ns $slack ${check}_failing_${mode}_${corner} $failing
+  lappend paths $check [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
+  if {$worst < 0} {
+    fault "$check slack $slack ns, $failing failing endpoints ($mode, $corner)"
+  }
+}
+
+# Paths through a block's boundary pins
+# The top's own layout runs time these on the blocks' Liberty views, which only approximate them.
+if {[llength $instances] > 0} {
+  step "block boundaries"
+  set boundary [get_pins -of_objects $instances]
+  puts "[llength $boundary] boundary pins of [llength $instances] blocks"
+  if {[llength $boundary] == 0} {
+    fault "no boundary pins found"
+  }
+  foreach {check delay} {setup max hold min} {
+    set ends [find_timing_paths -path_delay $delay -through $boundary -sort_by_slack -group_path_count 1]
+    if {[llength $ends] == 0} {
+      fault "no $check path through a block boundary"
+      continue
+    }
+    set path [lindex $ends 0]
+    set slack [format %.3f [expr {[$path slack] * 1e9}]]
+    lappend figures crossing_${check}_${mode}_${corner}_ns $slack
+    lappend paths crossing_$check [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
+    report_checks -path_delay $delay -through $boundary -format full_clock_expanded -digits 3 >> $out_dir/crossing.rpt
+  }
+}
+
+# Figures and worst paths
+step "figures"
+set channel [open $out_dir/figures.txt w]
+foreach {name value} $figures {
+  puts $channel "FIGURE flat_$name $value"
+  puts "FIGURE flat_$name $value"
+}
+close $channel
+set channel [open $out_dir/paths.txt w]
+foreach {check from to} $paths {
+  puts $channel "$check from $from to $to"
+}
+close $channel
+
+step "done"
+if {[llength $faults] > 0} {
+  exit 1
+}
