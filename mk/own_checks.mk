@@ -215,22 +215,28 @@ scan-shift-fails: cell-models
 	$(call own_sim_fails,scan_shift_fails/inverted,$(call engine_scan_files,$(SCAN_BAD)/inverted.v),scan_shift_tb,$(call engine_scan_plusargs,$(SCAN_BAD)/inverted.v),netlist,every bit came out inverted)
 
 # Idle power
-# The testbench's idle and workload runs, with the routed engine in place of the engine's RTL,
-# give the activity of all 16 engines in the window that each run prints. A first run must
-# pass and prints the window, and a second run, which the time limit ends at the window's end,
-# writes the toggles of that window alone. Power is at the typical corner with the engine's
-# extracted parasitics. The top's own cells are not counted.
+# The testbench's idle and workload runs on the top's final netlist, with the engine's final
+# netlist inside, give the activity of the whole top in the window that each run prints. A first
+# run must pass and prints the window, and a second run, which the time limit ends at the
+# window's end, writes the toggles of that window alone. Power is at the typical corner: each
+# engine on its own netlist with its extracted parasitics, and the top's own cells and SRAMs on
+# the top's netlist with the top's. The SRAMs' power comes from their Liberty, which has
+# internal power on every pin and leakage.
 IDLE_POWER ?= $(OWN_CHECKS)/idle_power
 IDLE_LIMIT_PCT := 15
 IDLE_RUN ?= idle
 ENGINE_POWER_NETLIST ?= $(ENGINE_FINAL_NETLIST)
 ENGINE_POWER_SPEF ?= $(ENGINE_LAYOUT)/final.spef
+TOP_POWER_NETLIST ?= $(TOP_FINAL_NETLIST)
+# An empty TOP_POWER_SPEF runs the top without parasitics, on an earlier netlist while the top
+# is not finished. The report then fails, so such a run is never the check's result.
+TOP_POWER_SPEF ?= $(TOP_LAYOUT)/final.spef
 TYPICAL_LIBS := $(foreach vt,LVT SLVT RVT,$(foreach group,AO INVBUF OA SIMPLE,\
   $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib.gz)) $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
 # The testbench comes first, because it sets no time unit and would take the cell models' one.
-POWER_BENCH = $(sort $(wildcard tb/*.sv)) $(CELL_MODELS) $(SRAM_MODELS) \
-  $(filter-out rtl/engine/%,$(call bench_files,$(TOP_LISTS))) $(ENGINE_POWER_NETLIST)
-# Each engine's power takes half a minute, so a quick run may name fewer.
+# The kit's sequential models hold the clock gate cell, so the bench's own model stays out.
+POWER_BENCH = $(sort $(wildcard tb/*.sv)) $(CELL_MODELS) $(SRAM_MODELS) $(TOP_POWER_NETLIST) $(ENGINE_POWER_NETLIST)
+# Each engine's power takes over a minute, so a quick run may name fewer, and then fails.
 IDLE_POWER_ENGINES ?= 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15
 
 # power_activity(testbench run, activity name)
@@ -246,7 +252,22 @@ define power_activity
 	[ -n "$$duration" ] && [ $$(( (to - from) * 1000 - duration )) -ge 0 ] && [ $$(( (to - from) * 1000 - duration )) -le 1000 ] || \
 	  { echo "$(2): the activity covers $${duration:-no} ps, not the window of $$(( (to - from) * 1000 )) ps"; exit 1; }
 	python3 scripts/saif_pins.py --netlist $(ENGINE_POWER_NETLIST) --module ldpc_engine --saif $(IDLE_POWER)/$(2).saif \
-	  $(foreach engine,$(IDLE_POWER_ENGINES),'ldpc_top_tb/dut/g_channel[$(engine)]/u_engine=$(IDLE_POWER)/activity/$(2)_$(engine).saif')
+	  $(foreach engine,$(IDLE_POWER_ENGINES),'ldpc_top_tb/dut/g_channel[$(engine)].u_engine=$(IDLE_POWER)/engines/$(2)_$(engine).saif')
+	python3 scripts/saif_pins.py --netlist $(TOP_POWER_NETLIST) --module ldpc_top --saif $(IDLE_POWER)/$(2).saif \
+	  $(addprefix --ports ,$(SRAM_MODELS) $(ENGINE_POWER_NETLIST)) 'ldpc_top_tb/dut=$(IDLE_POWER)/top/$(2)_top.saif'
+endef
+
+# power_command(design, activity folder, netlist, parasitics, constraints)
+# Writes the folder's parts file, the power of each part in both runs, and its log.
+power_command = DESIGN=$(1) NETLIST=$(3) SPEF=$(4) SDC=$(5) TYPICAL_LIBS="$(TYPICAL_LIBS)" \
+  SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) ENGINE_LEF=$(ENGINE_VIEWS)/ldpc_engine.lef ENGINE_LIB=$(ENGINE_VIEWS)/ldpc_engine_TT.lib \
+  ACTIVITY_DIR=$(2) PARTS=$(2).parts $(POWER_ANALYSIS) scripts/idle_power.tcl > $(2).log 2>&1
+
+define power_level
+	@echo "$(1): power of $(3) with parasitics $(or $(4),none)"
+	@$(call power_command,$(1),$(2),$(3),$(4),$(5)) || \
+	  { grep -v STA-1212 $(2).log | tail -20; echo "idle-power: the power analysis of $(1) failed, see $(2).log"; exit 1; }
+	@grep -E '^(no activity|.*pins annotated)' $(2).log
 endef
 
 .PHONY: idle-power idle-power-fails
@@ -254,28 +275,54 @@ endef
 idle-power: cell-models
 	$(call need_file,$(ENGINE_POWER_NETLIST),finish-engine)
 	$(call need_file,$(ENGINE_POWER_SPEF),finish-engine)
-	@rm -rf $(IDLE_POWER) && mkdir -p $(IDLE_POWER)/activity
+	$(call need_file,$(ENGINE_VIEWS)/ldpc_engine_TT.lib,views-engine)
+	$(call need_file,$(TOP_POWER_NETLIST),finish-top)
+	$(if $(TOP_POWER_SPEF),$(call need_file,$(TOP_POWER_SPEF),finish-top),@echo "idle-power: the top runs without parasitics, a development run that fails")
+	@rm -rf $(IDLE_POWER) && mkdir -p $(IDLE_POWER)/engines $(IDLE_POWER)/top
 	$(call power_activity,$(IDLE_RUN),idle)
 	$(call power_activity,workload,workload)
-	@DESIGN=ldpc_engine NETLIST=$(ENGINE_POWER_NETLIST) SPEF=$(ENGINE_POWER_SPEF) SDC=$(ENGINE_SDC) \
-	  TYPICAL_LIBS="$(TYPICAL_LIBS)" ACTIVITY_DIR=$(IDLE_POWER)/activity IDLE_LIMIT_PCT=$(IDLE_LIMIT_PCT) \
-	  REPORT=$(IDLE_POWER)/report.txt $(POWER_ANALYSIS) scripts/idle_power.tcl > $(IDLE_POWER)/power.log 2>&1 || \
-	  { grep -v STA-1212 $(IDLE_POWER)/power.log | tail -20; echo "idle-power: the power analysis failed, see $(IDLE_POWER)/power.log"; exit 1; }
+	$(call power_level,ldpc_engine,$(IDLE_POWER)/engines,$(ENGINE_POWER_NETLIST),$(ENGINE_POWER_SPEF),$(ENGINE_SDC))
+	$(call power_level,ldpc_top,$(IDLE_POWER)/top,$(TOP_POWER_NETLIST),$(TOP_POWER_SPEF),$(TOP_SDC))
+	python3 scripts/idle_power_report.py --engines $(IDLE_POWER)/engines.parts --top $(IDLE_POWER)/top.parts \
+	  --limit-pct $(IDLE_LIMIT_PCT) --report $(IDLE_POWER)/report.txt
 	@cat $(IDLE_POWER)/report.txt
 	@grep -q '^idle power: ' $(IDLE_POWER)/report.txt || { echo "idle-power: no ratio in $(IDLE_POWER)/report.txt"; exit 1; }
 	@! grep -q '^FAIL' $(IDLE_POWER)/report.txt
 
-# Bad input: the workload's activity in place of the idle run's. A netlist copy with the engine's
-# root clock gate held open still passed (4.1% on engine 0), because the leaf gates stop most
-# registers, and one with every gate held open failed the workload run itself, because the
-# leaf gates make the register loads.
+# Bad inputs: the workload's activity in place of the idle run's, which must fail on the ratio.
+# Then the top's activity of that run with one SRAM's write data taken out, first from the
+# idle file, which leaves 64 pins without activity, and then from the workload file, which
+# would leave them with the idle file's. When the check counted the engines alone, a netlist
+# copy with the engine's root clock gate held open still passed (4.1% on engine 0), because the
+# leaf gates stop most registers, and one with every gate held open failed the workload run
+# itself, because the leaf gates make the register loads.
+IDLE_POWER_BAD := $(OWN_CHECKS)/idle_power_fails
+
+# activity_gap(run, expected line)
+define activity_gap
+	@rm -rf $(IDLE_POWER_BAD)/gap_$(1) && mkdir -p $(IDLE_POWER_BAD)/gap_$(1)
+	@cp $(IDLE_POWER_BAD)/top/*_top.saif $(IDLE_POWER_BAD)/gap_$(1)/
+	@sed -e '/^(INSTANCE g_channel\[3\]\.u_ram2\.u_macro$$/,/^)$$/{/^(wdata_in/d}' \
+	  $(IDLE_POWER_BAD)/top/$(1)_top.saif > $(IDLE_POWER_BAD)/gap_$(1)/$(1)_top.saif
+	@! cmp -s $(IDLE_POWER_BAD)/top/$(1)_top.saif $(IDLE_POWER_BAD)/gap_$(1)/$(1)_top.saif || \
+	  { echo "idle-power-fails: no write data of g_channel[3].u_ram2.u_macro in the $(1) activity"; exit 1; }
+	@if $(call power_command,ldpc_top,$(IDLE_POWER_BAD)/gap_$(1),$(TOP_POWER_NETLIST),$(TOP_POWER_SPEF),$(TOP_SDC)); then \
+	  echo "idle-power-fails: the analysis took $(1) activity with a gap"; exit 1; \
+	fi
+	@grep -E '$(2)' $(IDLE_POWER_BAD)/gap_$(1).log || \
+	  { grep -v STA-1212 $(IDLE_POWER_BAD)/gap_$(1).log | tail -20; echo "idle-power-fails: the analysis failed, but not with '$(2)'"; exit 1; }
+	@echo "idle-power-fails: the analysis turned down $(1) activity with a gap, as it must"
+endef
+
 idle-power-fails: cell-models
 	@mkdir -p $(OWN_CHECKS)
-	@if $(MAKE) --no-print-directory idle-power IDLE_POWER=$(OWN_CHECKS)/idle_power_fails IDLE_POWER_ENGINES=0 \
-	    IDLE_RUN=workload > $(OWN_CHECKS)/idle_power_fails.log 2>&1; then \
-	  tail -5 $(OWN_CHECKS)/idle_power_fails.log; echo "idle-power-fails: the check passed a bad input"; exit 1; \
+	@if $(MAKE) --no-print-directory idle-power IDLE_POWER=$(IDLE_POWER_BAD) IDLE_POWER_ENGINES=0 \
+	    IDLE_RUN=workload > $(IDLE_POWER_BAD).log 2>&1; then \
+	  tail -5 $(IDLE_POWER_BAD).log; echo "idle-power-fails: the check passed a bad input"; exit 1; \
 	fi
-	@cat $(OWN_CHECKS)/idle_power_fails/report.txt 2>/dev/null || { tail -20 $(OWN_CHECKS)/idle_power_fails.log; exit 1; }
-	@grep -q '^FAIL: idle power above the limit' $(OWN_CHECKS)/idle_power_fails/report.txt || \
-	  { echo "idle-power-fails: the check failed, but not on the ratio, see $(OWN_CHECKS)/idle_power_fails.log"; exit 1; }
+	@cat $(IDLE_POWER_BAD)/report.txt 2>/dev/null || { tail -20 $(IDLE_POWER_BAD).log; exit 1; }
+	@grep -q '^FAIL: idle power above the limit' $(IDLE_POWER_BAD)/report.txt || \
+	  { echo "idle-power-fails: the check failed, but not on the ratio, see $(IDLE_POWER_BAD).log"; exit 1; }
 	@echo "idle-power-fails: the check turned down a full-load idle run, as it must"
+	$(call activity_gap,idle,leaves 64 pins on nets without activity)
+	$(call activity_gap,workload,annotates [0-9]+ pins$(comma) 64 fewer than an earlier file)

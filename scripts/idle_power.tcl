@@ -1,9 +1,8 @@
-# Idle-power ratio of the engines' standard cells, from pin activity of the idle and workload runs
+# Idle and full-load power of one level, from pin activity of the idle and workload runs
 
 set design $::env(DESIGN)
 set activity_dir $::env(ACTIVITY_DIR)
-set limit_pct $::env(IDLE_LIMIT_PCT)
-set report $::env(REPORT)
+set parts_file $::env(PARTS)
 package require json
 
 # Kit views at the typical corner
@@ -16,53 +15,132 @@ foreach lib $::env(TYPICAL_LIBS) {
   read_liberty $lib
 }
 
-# Routed engine with its parasitics
+# Engine and SRAM views of the top
+# The kit has the SRAM at one corner alone, 0.7 V and 25 C, which is the typical one.
+if {$design eq "ldpc_top"} {
+  read_lef $::env(SRAM_LEF)
+  read_liberty $::env(SRAM_LIB)
+  read_lef $::env(ENGINE_LEF)
+  read_liberty $::env(ENGINE_LIB)
+}
+
+# Routed netlist with its parasitics
 read_verilog $::env(NETLIST)
 link_design $design
 read_sdc $::env(SDC)
-read_spef $::env(SPEF)
+set spef $::env(SPEF)
+if {$spef ne ""} {
+  read_spef $spef
+} else {
+  puts "WARNING: $design without parasitics, development run"
+}
 
-# The total of one activity file, which must annotate every pin
-proc engine_power {saif} {
+# Reads one activity file, which must annotate every pin on a net
+# Activity of an earlier file stays on the pins that a later one leaves out, so each file must
+# annotate as many pins as are annotated in all.
+proc read_activity {saif} {
   global design activity_dir
-  read_saif -scope $design $saif
+  # The body runs in another scope and its errors are caught, so it takes values, and the count
+  # below stands for its result.
+  with_output_to_variable message [list read_saif -scope $design $saif]
+  puts -nonewline $message
   set annotation $activity_dir/annotation.txt
-  report_activity_annotation > $annotation
+  report_activity_annotation -report_unannotated > $annotation
   set text [read [open $annotation]]
   if {![regexp {unannotated\s+(\d+)} $text -> unannotated] || ![regexp {saif\s+(\d+)} $text -> annotated]} {
     error "no annotation counts for $saif"
   }
-  if {$unannotated > 0.01 * ($annotated + $unannotated)} {
-    error "$saif leaves $unannotated of [expr {$annotated + $unannotated}] pins without activity"
+  if {![regexp {Annotated (\d+) pin activities} $message -> from_file]} {
+    error "no count of the pins that $saif annotates"
   }
-  set power_file $activity_dir/power.json
-  report_power -format json -digits 6 > $power_file
-  set power [json::json2dict [read [open $power_file]]]
-  return [dict get $power Total total]
+  if {$from_file != $annotated} {
+    error "$saif annotates $from_file pins, [expr {$annotated - $from_file}] fewer than an earlier file"
+  }
+  set listed [regexp -all -line {^ \S+$} $text]
+  if {$listed != $unannotated} {
+    error "$unannotated pins without activity from $saif, but $listed listed"
+  }
+
+  # A pin on no net, such as a full adder's unused carry, has nothing to annotate. The timer
+  # gives such a pin the net NULL.
+  set on_nets 0
+  set floating 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^ (\S+)$} $line -> name]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    if {$net ne "" && $net ne "NULL"} {
+      incr on_nets
+      puts "no activity: $name"
+    } else {
+      incr floating
+    }
+  }
+  if {$on_nets > 0} {
+    error "$saif leaves $on_nets pins on nets without activity"
+  }
+  puts "$saif: $annotated pins annotated, $floating on no net"
 }
+
+# Total power in watts of the design, or of the instances given
+proc total_power {{instances {}}} {
+  global activity_dir
+  set power_file $activity_dir/power.json
+  if {[llength $instances] == 0} {
+    report_power -format json -digits 6 > $power_file
+    return [dict get [json::json2dict [read [open $power_file]]] Total total]
+  }
+  report_power -instances $instances -format json -digits 6 > $power_file
+
+  # The report escapes brackets in instance names, which JSON does not allow.
+  set text [string map {"\\\[" "\[" "\\\]" "\]"} [read [open $power_file]]]
+  set sum 0.0
+  foreach instance [json::json2dict $text] {
+    set sum [expr {$sum + [dict get $instance total]}]
+  }
+  return $sum
+}
+
+set parts [open $parts_file w]
+puts $parts "parasitics [expr {$spef eq {} ? {none} : $spef}]"
 
 # Every engine in both runs
-set out [open $report w]
-puts $out [format "%-10s %12s %12s %8s" engine "idle mW" "load mW" ratio]
-set idle_sum 0.0
-set load_sum 0.0
-set engines [lsort -dictionary [glob -tails -directory $activity_dir idle_*.saif]]
-if {[llength $engines] == 0} {
-  error "no activity files in $activity_dir"
-}
-foreach idle_file $engines {
-  regexp {idle_(\d+)\.saif} $idle_file -> engine
-  set idle [engine_power $activity_dir/idle_$engine.saif]
-  set load [engine_power $activity_dir/workload_$engine.saif]
-  set idle_sum [expr {$idle_sum + $idle}]
-  set load_sum [expr {$load_sum + $load}]
-  puts $out [format "%-10s %12.5f %12.5f %7.2f%%" $engine [expr {$idle * 1e3}] [expr {$load * 1e3}] [expr {100 * $idle / $load}]]
+if {$design eq "ldpc_engine"} {
+  set engines [lsort -dictionary [glob -nocomplain -tails -directory $activity_dir idle_*.saif]]
+  if {[llength $engines] == 0} {
+    error "no activity files of the engines in $activity_dir"
+  }
+  foreach idle_file $engines {
+    if {![regexp {^idle_(\d+)\.saif$} $idle_file -> engine]} {
+      error "$idle_file in $activity_dir names no engine"
+    }
+    foreach run {idle workload} {
+      read_activity $activity_dir/${run}_$engine.saif
+      puts $parts "engine.$engine $run [total_power]"
+    }
+  }
 }
 
-set ratio_pct [expr {100 * $idle_sum / $load_sum}]
-puts $out [format "%-10s %12.5f %12.5f %7.2f%%" all [expr {$idle_sum * 1e3}] [expr {$load_sum * 1e3}] $ratio_pct]
-puts $out [format "idle power: %.2f%% of full load over %d engines, at most %s%%" $ratio_pct [llength $engines] $limit_pct]
-if {$ratio_pct > $limit_pct} {
-  puts $out "FAIL: idle power above the limit"
+# The top's own cells and its SRAMs in both runs
+# The engines' instances are taken off the total as well, so that a view with power data would
+# not count them twice.
+if {$design eq "ldpc_top"} {
+  set srams [get_cells -filter "ref_name == fakeregfile_128x64" *]
+  set engines [get_cells -filter "ref_name == ldpc_engine" *]
+  puts $parts "count.srams [llength $srams]"
+  puts $parts "count.engines [llength $engines]"
+  if {[llength $srams] == 0 || [llength $engines] == 0} {
+    error "no SRAM or engine instances in $::env(NETLIST)"
+  }
+  foreach run {idle workload} {
+    read_activity $activity_dir/${run}_top.saif
+    set total [total_power]
+    set sram_power [total_power $srams]
+    set engine_power [total_power $engines]
+    puts $parts "top_cells $run [expr {$total - $sram_power - $engine_power}]"
+    puts $parts "srams $run $sram_power"
+    puts $parts "engine_views $run $engine_power"
+  }
 }
-close $out
+close $parts
