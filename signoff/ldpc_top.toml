@@ -53,7 +53,21 @@ input_ns = [0.0, 0.530]
 output_ns = [0.0, 0.530]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "ldpc_engine/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement, and the RTL ties scan_out low"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, and the RTL ties scan_out low. Each engine's scan input, which the RTL takes from scan_in[k], is then fed from the top's part of chain k, and the engine reads it only while scan_en is high"
+
+# The register map has no field above bit 18 of a write.
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]",
+         "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]",
+         "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "no register of the map has a field above bit 18, so those write-data bits are never stored"
+
+# The slave answers OKAY or SLVERR only, never EXOKAY or DECERR.
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "AXI4-Lite responses here are OKAY (00) or SLVERR (10), so bit 0 of each response is always 0"
