@@ -14,13 +14,15 @@ synth_first         top     synthesis               -0.046     not run  not time
 ldpc_engine_place   engine  detailed placement      +0.112     0        -0.007 (1)    not run   not run     4,296.4
 ldpc_top_place      top     detailed placement (2)  -0.058     -0.135   -0.008 (1)    not run   not run     not given
 ldpc_engine_route   engine  GDS and views           +0.038     0        +0.011        0         0           4,628.0
-ldpc_top_route      top     detailed route          +0.003 (3)  0       +0.010 (3)    0         4,248       not given
+ldpc_top_route      top     GDS                     +0.021     0        +0.005        0         0           not given
 ==================  ======  ======================  =========  =======  ============  ========  ==========  ==========
 
 (1) Ideal clocks, before the clock tree; hold is not repaired at placement.
 (2) On a trial netlist of the top, before the top's own synthesis had run.
-(3) At global route, with estimated wires; the detailed route was not extracted.
+(3) Not used.
 
 Areas are standard-cell area without taps, fill and macros. Synthesis slack is timing with
-ideal clocks and no wires. The engine's whole sign-off runs are described in
-ldpc_engine_route.rst.
+ideal clocks and no wires. The top's figures are the flow's own, after its ECO on commit
+0845a3e. The whole sign-off runs of both levels, and the engine's SIGNOFF PASS, are in
+signoff_whole.rst; runs/signoff.csv holds the engine's figures as the sign-off command's
+--record option wrote them.

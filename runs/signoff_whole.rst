@@ -1,0 +1,103 @@
+Whole sign-off runs
+===================
+
+Both levels were judged by the whole sign-off command (``signoff run``, version 1.6d, every
+check, modes func and shift at the slow, typical and fast corners) on their routed
+databases and merged GDS. The engine comes first, since the top's levels check needs the
+engine's own run to pass on the same GDS.
+
+ldpc_engine
+-----------
+
+The engine's layout is the one described in ldpc_engine_route.rst. Its first whole run of
+this version (6 cores, 99 minutes) passed all 26 checks that apply::
+
+  SIGNOFF OPEN ldpc_engine (not signed off): 26 passed; open: record
+  figures: setup_slack_ns=0.05569 hold_slack_ns=0.011025 power_mw=8.556 cell_area_um2=4588.7
+
+The timing audit behind sdc, constrained, exceptions and clocks, which had not ended within
+the time limit under the earlier version, ended here after 99 minutes, so the four ``tool:``
+rows left the pending list. Only the figure record was open, because runs/signoff.csv had
+no row for the engine. A second whole run with ``--record`` (commit c0d0d88, 98 minutes) wrote
+the 17 figures to runs/signoff.csv and ended with::
+
+  SIGNOFF PASS ldpc_engine: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The engine is signed off on that layout and GDS.
+
+ldpc_top
+--------
+
+The first whole run of the top (commit 25c41af, 6 cores, 59 minutes) read the routed top
+with its 16 engines and 64 SRAMs::
+
+  SIGNOFF FAIL ldpc_top (not signed off): 18 passed; failed: gatesim, equiv, rtl, structure,
+    crossings, power, ir, parasitics, slack, electrical; open: levels, record
+
+Its misses had three causes, each mended in the layout or the configuration:
+
+=========================  ================================================  ==================================
+Check                      Report line                                       Cure
+=========================  ================================================  ==================================
+rtl, structure,            ``Cannot add cell \g_channel[0].u_branch_gate.``  The ECO stage renames the 80 SRAM
+crossings, equiv,          ``u_icg.sram_clock because a signal with the``    clock buffers that carried their
+gatesim, power, ir,        ``same name was already created``; ``80 of``      nets' names (commit c0d0d88)
+parasitics                 ``87605 loaded nets have no or partial``
+                           ``parasitics``
+slack                      ``setup/func/SS: -0.003597 ns, egr_ready[8] to``  The ECO repairs setup to a 20 ps
+                           ``g_channel[8].u_egress.u_head_gate.u_icg/ENA``   margin by the flow's extraction
+electrical                 ``slew/func/SS: 4 pins over; worst``              Eight crossing drivers take
+                           ``output218510/A 0.3456 ns (at most 0.32)``       BUFx8 where the far end slews
+                                                                             over 250 ps by the flow's
+                                                                             extraction
+=========================  ================================================  ==================================
+
+The flow's extraction gives the long M6 and M7 wires about 20% less delay and slew than the
+sign-off command's (284 ps at ``output218510/A`` against 346 ps), which is why the ECO aims
+at margins rather than at zero.
+
+The second whole run (commit c0d0d88, 6 cores) found the netlist readable, and with it
+three findings that the first run could not reach: 13 unread write-data bits and two
+constant response bits (structure), and the engines' scan inputs, which stitching feeds
+from the top's chains (rtl and equiv). The configuration now lists the first two with their
+reasons and holds the engines' scan inputs at 0 in the comparison, as scan_en is held; a
+run of those three checks alone then passed (commit 0845a3e). The second run itself ended::
+
+  SIGNOFF FAIL ldpc_top (not signed off): 23 passed; failed: equiv, rtl, structure, power, ir;
+    open: levels, record
+  figures: setup_slack_ns=0.010943 hold_slack_ns=0.008673 wire_length_um=1.4263e+06
+
+Slack (36 items, both modes at three corners), electrical, parasitics, clocks, sdc,
+constrained, exceptions, drc, lvs, routing, grid, macros and the function checks (bench,
+coverage, mutants, gatesim) passed. Power and ir did not run, because the simulator was
+killed while building the activity bench (``Verilator threw signal 9``): the machine ran
+out of memory while a flat timing session of 27 GB ran beside it. A run of those two checks
+alone on the same layout then gave::
+
+  PASS  power        4 of 4 items passed, 353 s
+  FAIL  ir           0 of 2 items passed, 785 s
+          fail drop/VDD: 2.4573 % (at most 2), 17.2 mV at g_channel[15].u_ram2.u_macro (643.054, 185.424)
+          fail drop/VSS: 2.4224 % (at most 2), 17 mV at g_channel[15].u_ram2.u_macro (643.054, 185.04)
+  figures: power_mw=416.14
+
+The worst node is an SRAM at the band's east end. The SRAMs take their supply only where
+the M5 straps of the band (5.4 um pitch) cross their own M4 rails, so denser straps or a
+macro grid over them are the likely cure; that needs a new top layout and stands in the
+pending list. With the engine's own drop added (``make ir-sum``), both rails stay within
+the specification's 3%: 2.63% on VDD and 2.66% on VSS.
+
+The levels check found no passing run of the engine: the engine's earlier whole run was
+OPEN for its record, and its passing run ended while the top's run was under way. The next
+whole run of the top should find it, so the pending row for levels is gone. The figure
+record has no row for the top, which only a passing whole run writes.
+
+Not run or not judged
+---------------------
+
+- No whole run of the top has passed, so the top is not signed off.
+- The second run's power and ir come from a separate run of those two checks on the same
+  layout, not from the whole run.
+- The top's timing rests on the engine's Liberty views and on the SRAM's typical-only view;
+  flat timing of both levels is the own check ``make flat-timing``, recorded below.
+- Port budgets, the engine's Liberty views and flat timing are not compared by the sign-off
+  command.
