@@ -19,7 +19,6 @@ ldpc_top_route      top     GDS                     +0.021     0        +0.005  
 
 (1) Ideal clocks, before the clock tree; hold is not repaired at placement.
 (2) On a trial netlist of the top, before the top's own synthesis had run.
-(3) Not used.
 
 Areas are standard-cell area without taps, fill and macros. Synthesis slack is timing with
 ideal clocks and no wires. The top's figures are the flow's own, after its ECO on commit
