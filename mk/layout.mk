@@ -162,3 +162,17 @@ floorplan-check-fails:
 	    { cat $(BAD_FLOORPLAN_LOG); echo "the floorplan check missed the bad $$fault"; exit 1; }; \
 	done
 	@echo "the floorplan check turned down the bad floorplan, as it must"
+
+# Model of the band's static drop for the grid before and after the SRAMs got their own
+# straps (flow/ldpc_top/ir_band_model.tcl); prints each grid's worst drop.
+.PHONY: ir-band-model
+IR_MODEL_DIR := $(BUILD)/ldpc_top/ir_band_model
+ir-band-model:
+	@for grid in before after; do \
+	  mkdir -p $(IR_MODEL_DIR)/$$grid; \
+	  env GRID=$$grid OUT=$(IR_MODEL_DIR)/$$grid $(PNR) flow/ldpc_top/ir_band_model.tcl > $(IR_MODEL_DIR)/$$grid/log.txt 2>&1 || \
+	    { tail -20 $(IR_MODEL_DIR)/$$grid/log.txt; echo "ir-band-model: $$grid failed"; exit 1; }; \
+	  line=$$(grep 'Percentage drop' $(IR_MODEL_DIR)/$$grid/log.txt) || \
+	    { echo "ir-band-model: no drop figure for $$grid"; exit 1; }; \
+	  echo "ir-band-model: grid $$grid: $$line"; \
+	done

@@ -145,7 +145,15 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # Power grid
 # In the band and channels the cells get the engine's grid (M1 and M2 rails, M5 and M6
 # straps), which stops at the blocks. M7 straps run over everything and take the engines'
-# M6 pins, M8 and M9 feed them from above. The SRAMs' M4 rails meet the M5 straps.
+# M6 pins, M8 and M9 feed them from above.
+# The SRAMs draw about ten times the current of logic for their area. With only the core's
+# M5 straps (one or two a rail over each SRAM) and M8 and M9 at 21.6 um, sign-off read a
+# static drop of 2.46% at the band's SRAMs against the top's 2%. A model of the band alone
+# (eight SRAMs, 4.7 mW each, fed over M9) put 2.19% there, the largest currents in the M8
+# straps between M9 straps and in the single M5 strap over an SRAM. M8 and M9 at 10.8 um and
+# wide M5 straps at 2.7 um over each SRAM (their own grid, clear of the pin edge by 0.8 um)
+# brought that model to 0.67%. M8 and M9 carry no signals, so the denser straps cost no
+# tracks; over the SRAMs M5 keeps about three quarters of its tracks.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -156,8 +164,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -168,7 +176,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name engines -macro -cells ldpc_engine -voltage_domains Core -halo $engine_halo
 add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch 0.078
 define_pdn_grid -name srams -macro -cells fakeregfile_128x64 -voltage_domains Core -halo $sram_halo
+add_pdn_stripe -grid srams -layer M5 -width 0.312 -spacing 0.096 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
 pdngen
 
 place_pins -hor_layers $side_pin_layers -ver_layers $edge_pin_layers -corner_avoidance 1.0
