@@ -7,7 +7,7 @@
 # M9, as sign-off feeds the top over its M9 pins. Resistances are the platform's wire values
 # (M8 and M9 those of the extraction rules), so the figures compare grids; sign-off's own
 # figure on the whole top was 1.12 times this model's for the grid before.
-# Writes OUT/drop.txt (the laypnr drop report lines) and OUT/currents.csv.
+# Writes OUT/drop.txt (the drop report lines) and OUT/currents.csv.
 
 set grid $::env(GRID)
 set out $::env(OUT)
