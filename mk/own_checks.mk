@@ -292,10 +292,11 @@ idle-power: cell-models
 # Bad inputs: the workload's activity in place of the idle run's, which must fail on the ratio.
 # Then the top's activity of that run with one SRAM's write data taken out, first from the
 # idle file, which leaves 64 pins without activity, and then from the workload file, which
-# would leave them with the idle file's. When the check counted the engines alone, a netlist
-# copy with the engine's root clock gate held open still passed (4.1% on engine 0), because the
-# leaf gates stop most registers, and one with every gate held open failed the workload run
-# itself, because the leaf gates make the register loads.
+# would leave them with the idle file's. Last, the engine's parasitics with the hundredth net's
+# wires taken out, which leave a driver with loads unannotated. When the check counted the
+# engines alone, a netlist copy with the engine's root clock gate held open still passed
+# (4.1% on engine 0), because the leaf gates stop most registers, and one with every gate held
+# open failed the workload run itself, because the leaf gates make the register loads.
 IDLE_POWER_BAD := $(OWN_CHECKS)/idle_power_fails
 
 # activity_gap(run, expected line)
@@ -326,3 +327,12 @@ idle-power-fails: cell-models
 	@echo "idle-power-fails: the check turned down a full-load idle run, as it must"
 	$(call activity_gap,idle,leaves 64 pins on nets without activity)
 	$(call activity_gap,workload,annotates [0-9]+ pins$(comma) 64 fewer than an earlier file)
+	@rm -rf $(IDLE_POWER_BAD)/spef_gap && cp -r $(IDLE_POWER_BAD)/engines $(IDLE_POWER_BAD)/spef_gap
+	@awk '/^\*D_NET/ { net++ } net == 100 && /^\*D_NET/ { skip = 1 } !skip { print } skip && /^\*END/ { skip = 0 }' \
+	  $(ENGINE_POWER_SPEF) > $(IDLE_POWER_BAD)/spef_gap.spef
+	@if $(call power_command,ldpc_engine,$(IDLE_POWER_BAD)/spef_gap,$(ENGINE_POWER_NETLIST),$(IDLE_POWER_BAD)/spef_gap.spef,$(ENGINE_SDC)); then \
+	  echo "idle-power-fails: the analysis took parasitics with one net left out"; exit 1; \
+	fi
+	@grep -E 'leaves [1-9][0-9]* drivers unannotated or partially annotated' $(IDLE_POWER_BAD)/spef_gap.log || \
+	  { tail -20 $(IDLE_POWER_BAD)/spef_gap.log; echo "idle-power-fails: the analysis failed, but not on the parasitics"; exit 1; }
+	@echo "idle-power-fails: the analysis turned down parasitics with one net left out, as it must"

@@ -124,18 +124,19 @@ set_propagated_clock [all_clocks]
 step "parasitics again"
 read_parasitics
 
-# Every driver annotated
+# Every driver with a load annotated
 step "annotation"
-sta::redirect_string_begin
-report_parasitic_annotation
-set annotation [sta::redirect_string_end]
-puts $annotation
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
-    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-  fault "unparsed annotation report"
-} elseif {$unannotated > 0 || $partial > 0} {
-  fault "$unannotated unannotated and $partial partially unannotated drivers"
-  report_parasitic_annotation -report_unannotated > $out_dir/unannotated.rpt
+source [file join [file dirname [info script]] annotation.tcl]
+set annotation [parasitic_gaps]
+set gaps [dict get $annotation gaps]
+set loadless [dict get $annotation loadless]
+puts "[llength $gaps] drivers with loads unannotated or partially annotated, [llength $loadless] without load"
+set unannotated_file [open $out_dir/unannotated.rpt w]
+puts $unannotated_file "Drivers with loads, unannotated or partially annotated:\n[join $gaps \n]"
+puts $unannotated_file "Unannotated drivers without load, which have no wire:\n[join $loadless \n]"
+close $unannotated_file
+if {[llength $gaps] > 0} {
+  fault "[llength $gaps] unannotated or partially annotated drivers with loads"
 }
 
 # Slack

@@ -31,6 +31,19 @@ read_sdc $::env(SDC)
 set spef $::env(SPEF)
 if {$spef ne ""} {
   read_spef $spef
+  # Every driver that reaches a load must have its wires from the parasitics: a net left on
+  # no wire load would understate the switching power.
+  source [file join [file dirname [info script]] annotation.tcl]
+  set annotation [parasitic_gaps]
+  foreach pin [dict get $annotation loadless] {
+    puts "unannotated driver without load: $pin"
+  }
+  set gaps [dict get $annotation gaps]
+  puts "parasitics: [llength $gaps] drivers with loads unannotated or partially annotated, [llength [dict get $annotation loadless]] without load"
+  if {[llength $gaps] > 0} {
+    puts [join $gaps "\n"]
+    error "$spef leaves [llength $gaps] drivers unannotated or partially annotated"
+  }
 } else {
   puts "WARNING: $design without parasitics, development run"
 }
