@@ -7,7 +7,9 @@ views of the routed engine (``make views-engine``). The die is 667.44 x 332.64 u
 engine's outline follows its netlist. The first detailed route, on commit 1115eaf, left
 4,248 violations at the SRAMs' pin edges. With the SRAM pin strips blocked on M5 (commit
 65dc59c) the route closed with no violation, and the ECO stage found nothing to repair.
-Every timing figure rests on the engine's Liberty views and on the SRAM's typical-only view.
+The present layout is from commit 6816e37, which gave the SRAMs a denser power grid (see
+Power grid), built from an empty build folder. Every timing figure rests on the engine's
+Liberty views and on the SRAM's typical-only view.
 
 .. image:: ldpc_top_route.png
    :alt: The routed top: two rows of eight engines, the SRAM band between them, stream wires on M7 over the engines
@@ -103,6 +105,49 @@ timing on the estimates and on extracted wires respectively, the worst of both m
 both corners). Global routing left 111 gcell edges one track over the 25% reserve after
 repair, all with free tracks.
 
+The same flow on commit 6816e37, with the denser grid below, gave (stage figure files under
+the layout's reports folder, worst of both modes and both corners):
+
+=====================  =========  ==========  ============  ==============  =========
+Figure                 Placed     Clock tree  Global route  Detailed route  Final
+=====================  =========  ==========  ============  ==============  =========
+WNS (ns)               +0.089     +0.037      0.000         +0.002          +0.020
+TNS (ns)               0          0           0             0               0
+Worst hold (ns)        +0.007     +0.006      +0.010        +0.005          +0.006
+Router violations      not run    not run     not run       0               0
+Cells (no taps, fill)  45,728     63,027      76,322        76,322          76,331
+Utilization            75.2%      75.9%       76.4%         76.4%           76.4%
+=====================  =========  ==========  ============  ==============  =========
+
+Global routing left 213 gcell edges over the adjusted capacity (the 25% reserve), by 215
+tracks in all, every one with free tracks, so no edge overflows. Detailed routing took nine
+rounds; rounds 7 and 8 stood at about 500 violations, and round 9 left 2. The router named
+wires over ``g_channel[2].u_engine`` as their cause; the mending step did not clear them,
+and one round of rerouting from the guides did (453, 438, then 0 violations). The ECO stage repaired
+setup from +0.002 to +0.020 ns with 9 cells, for the margin that the sign-off command's
+extraction asks for (runs/signoff_whole.rst).
+
+Power grid
+----------
+
+The second whole sign-off run read a static drop of 2.46% on VDD and 2.42% on VSS at an
+SRAM at the band's east end, against the top's 2% share. The SRAMs draw about ten times the
+current of logic for their area, and took their supply only where the core's M5 straps
+(5.4 um pitch, one or two a rail over each SRAM) cross their own M4 rails, with M8 and M9 at
+21.6 um above. ``make ir-band-model`` models a slice of the band (eight SRAMs at the
+spacing of one engine column, 4.7 mW each, fed over M9, the platform's wire resistances)::
+
+  ir-band-model: grid before: Percentage drop  : 2.19 %
+  ir-band-model: grid after: Percentage drop  : 0.67 %
+
+In the grid before, the largest currents ran in the M8 straps between M9 straps and in the
+single M5 strap over each SRAM. The grid after has M8 and M9 at 10.8 um, and over each SRAM
+a macro grid of wide M5 straps (0.312 um at 2.7 um, clear of the pin edge) joined to the
+SRAM's M4 rails and to the M6 straps. M8 and M9 carry no signals, so the denser straps take
+no routing tracks; over the SRAMs M5 keeps about three quarters of its tracks, and the route
+above still closed. The sign-off command's figure on the whole top was 1.12 times the
+model's for the grid before; its figure for the grid after is in runs/signoff_whole.rst.
+
 SRAM pins
 ---------
 
@@ -151,6 +196,12 @@ Open items and notes, worst first:
   (first: ``g_channel[11].u_ram3.u_macro/wmask_in[57]``), so that a merge of macro and top
   might not join them. The SRAM has no layout of its own in the GDS, so only the sign-off
   run's LVS can judge this.
+
+- The router warned (DRT-9860) that nets leave the layers that they are kept to. On the
+  detailed route of commit 6816e37, 200 of the 4,320 crossing nets have wire off M6 and M7:
+  144 of them less than 1 um (pin access), 56 more, at most 68 um of a 160 um net, 1,263 um
+  of their 31,189 um in all. Their delay is in the extracted timing of the sign-off run;
+  these nets were not inspected one by one.
 
 The top's whole sign-off run and the flat timing across the levels have their own records
 (runs/README.rst).
