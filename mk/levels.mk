@@ -25,7 +25,7 @@ FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast
 # A session of the flat top took 27 GB, so sessions run one at a time.
 FLAT_JOBS ?= 1
-FLAT_SECONDS ?= 3600
+FLAT_SECONDS ?= 7200
 FLAT_SESSIONS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
 flat_block_files = $(foreach pair,$(FLAT_BLOCK_SPEFS),$(word 2,$(subst =, ,$(pair))))
 

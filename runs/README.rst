@@ -21,7 +21,7 @@ ldpc_top_route      top     GDS                     +0.021     0        +0.005  
 (2) On a trial netlist of the top, before the top's own synthesis had run.
 
 Areas are standard-cell area without taps, fill and macros. Synthesis slack is timing with
-ideal clocks and no wires. The top's figures are the flow's own, after its ECO on commit
-0845a3e. The whole sign-off runs of both levels, and the engine's SIGNOFF PASS, are in
+ideal clocks and no wires. The top's figures are the flow's own, after its ECO, in a rebuild of commit
+6816e37 from an empty build folder. The whole sign-off runs of both levels, and the engine's SIGNOFF PASS, are in
 signoff_whole.rst; runs/signoff.csv holds the engine's figures as the sign-off command's
 --record option wrote them.

@@ -60,8 +60,9 @@ proc parasitic_gaps {} {
 
 # Number of pins and ports that a driver's net reaches besides the driver
 proc pin_loads {pin} {
+  # A pin on no net comes back as NULL
   set net [get_nets -quiet -of_objects $pin]
-  if {[llength $net] == 0} {
+  if {[llength $net] == 0 || $net eq "NULL"} {
     return 0
   }
   set loads 0

@@ -100,17 +100,11 @@ proc read_parasitics {} {
   return $warnings
 }
 
-step "parasitics"
-set spef_warnings [read_parasitics]
-if {$spef_warnings > 0} {
-  fault "$spef_warnings warnings while reading the parasitics"
-}
-
-# Constraints behind the built clock tree
-# Delay calculation runs once before the SDC, so that the libraries' own warnings stay out of
-# its count. A load that the SDC sets after read_spef is timed wrongly until the SPEF is read
-# again, so every SPEF is read a second time. Reading the top's alone would drop the blocks'
-# share of each net that crosses a block's pins.
+# Constraints, then parasitics
+# Delay calculation runs once before the SDC, without parasitics, so that the libraries' own
+# warnings stay out of the SDC's count. The SPEF is read after the SDC, since a load that the
+# SDC sets after read_spef is timed wrongly until the SPEF is read again. Reading the top's
+# SPEF alone would drop the blocks' share of each net that crosses a block's pins.
 step "constraints"
 report_worst_slack > /dev/null
 set ::clock_tree_built 1
@@ -121,8 +115,11 @@ if {$sdc_warnings > 0} {
   fault "$sdc raised $sdc_warnings warnings while being read"
 }
 set_propagated_clock [all_clocks]
-step "parasitics again"
-read_parasitics
+step "parasitics"
+set spef_warnings [read_parasitics]
+if {$spef_warnings > 0} {
+  fault "$spef_warnings warnings while reading the parasitics"
+}
 
 # Every driver with a load annotated
 step "annotation"
