@@ -25,6 +25,22 @@ the 17 figures to runs/signoff.csv and ended with::
 
 The engine is signed off on that layout and GDS.
 
+The engine was rebuilt from an empty build folder on commit 1a1fab9, with unchanged engine
+sources (setup +0.038 ns, hold +0.011 ns, 34,223 cells, no router violation, as before), and
+run whole again (6 cores, ``--record``). Every check that ended passed with the same
+figures, but the timing audit of both modes at SS, which had ended within the earlier
+runs' 98 minutes, had not ended after the 180 minutes that ``patience = 3`` allows::
+
+  SIGNOFF FAIL ldpc_engine (not signed off): 22 passed; failed: clocks, sdc, constrained, exceptions
+  clocks: openroad had not finished after 180 minutes (patience = 3 triples every time-out)
+  figures: setup_slack_ns=0.05569 hold_slack_ns=0.011025 power_mw=8.556 ir_drop_pct=0.235
+
+For about two and a half of those three hours the flat top's timing sessions (29 to 36 GB,
+4 to 8 threads) ran beside it. The four checks stand in
+the pending list until a run alone has ended them. The option ``--record`` rewrote
+runs/signoff.csv without the audit's figures; the committed file keeps the passing run's.
+Without a passing engine run on this GDS, the top's levels check cannot pass.
+
 ldpc_top
 --------
 

@@ -1,0 +1,71 @@
+Flat timing of the whole hierarchy
+==================================
+
+``make flat-timing`` times the top's final netlist with the 16 engines' final netlist in one
+session for each mode and corner, the top's parasitics read once and the engine's once for
+each copy at its instance path (scripts/flat_timing.tcl). The layouts are those of commit
+6816e37, rebuilt from an empty build folder; the script is that of commit bf80370.
+
+Sessions
+--------
+
+A session of the flat top holds about 624,000 cells besides taps and fill, and takes 29 to 36 GB. In its first
+form the script calculated delays with parasitics twice, before and after the SDC, and the
+first session ran out of its hour just after its setup figure. The script now reads the
+parasitics once, after the constraints, and a session may take two hours.
+
+=============  ==========  ============  ==========  ============  ================================
+Session        Setup (ns)  Setup misses  Hold (ns)   Hold misses   Ended
+=============  ==========  ============  ==========  ============  ================================
+func, slow     -0.000      2             +0.019      0             stopped in the boundary search
+func, fast     +0.262      0             +0.009      0             stopped in the boundary search
+shift, slow    not run                                             open
+shift, fast    not run                                             open
+=============  ==========  ============  ==========  ============  ================================
+
+The slack figures are read from each session's setup and hold reports (the timer's five
+worst paths of each group), since both sessions were stopped before they wrote their figure
+files. Boundary figures (the worst path through an engine's pins) were not reached.
+
+func, slow
+----------
+
+Reading the parasitics took 4 minutes and the slack step 23, at 8 threads. Every driver with loads was annotated (one driver without
+load, the unused carry output ``u_frame_counters._0619_/CON``, is listed apart). Setup
+missed by less than half a picosecond at two endpoints::
+
+  FAIL: setup slack -0.000 ns, 2 failing endpoints (func, slow)
+  worst paths: -0.383 ps and -0.081 ps; the third is +1.432 ps
+
+Both run from ``g_channel[13].u_ingress.out_data[114]`` through the engine's ingress pins
+and its lanes and bypass rotators to ``g_channel[13].u_engine/u_aligner.aligned[389]`` and
+``aligned[415]``. The launching register's clock arrives at 796 ps, behind the channel's
+branch gate and the ingress head gate, and the capturing register's at 666 ps, 296 ps below
+the engine's clock pin; the data take 235 ps in the top (an INVx1 drives the engine pin)
+and 779 ps in the engine. The top's own timing of this path, on the engine's Liberty view,
+was not read; its worst setup slack over the whole top was +0.020 ns, so the view gives
+this arc at least 20 ps more than flat timing does. Why has not been diagnosed.
+
+Hold at the slow corner was met by 19.4 ps (``egr_ready[15]`` to
+``g_channel[15].u_egress.in_ready``). The session was stopped in its last step, the search
+for the worst paths through the 12,848 block boundary pins, which had run 12 minutes and
+grown to 36 GB, so that the fast corner could run before the top's whole sign-off run; it
+therefore wrote no figure file, and the summary marks it failed.
+
+func, fast
+----------
+
+Reading the parasitics took 4.5 minutes and the slack step 26. Every driver with loads was
+annotated. Setup was met by 262 ps and hold by 8.5 ps, from ``ing_data[1884]`` to
+``g_channel[14].u_ingress.spare_data[92]``; the five worst hold paths lie within 0.5 ps of it,
+between the top's stream ports and spare registers, none through an engine. The session was
+stopped in the boundary search after 25 minutes there, to free the machine for the top's
+whole sign-off run. The shift sessions were not started.
+
+What follows
+------------
+
+- The two setup misses need a top ECO on the routed database (a stronger driver at the
+  engine's ingress pin of channel 13, or the ingress register's clock earlier), or an
+  engine view that matches flat timing at these pins.
+- Sessions that did not run stand in the table as not run; they are open.
