@@ -25,3 +25,6 @@ ideal clocks and no wires. The top's figures are the flow's own, after its ECO, 
 6816e37 from an empty build folder. The whole sign-off runs of both levels, and the engine's SIGNOFF PASS, are in
 signoff_whole.rst; runs/signoff.csv holds the engine's figures as the sign-off command's
 --record option wrote them.
+
+Flat timing of the whole hierarchy, the own check beside the sign-off command, is in
+flat_timing.rst.

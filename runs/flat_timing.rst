@@ -43,8 +43,9 @@ and its lanes and bypass rotators to ``g_channel[13].u_engine/u_aligner.aligned[
 branch gate and the ingress head gate, and the capturing register's at 666 ps, 296 ps below
 the engine's clock pin; the data take 235 ps in the top (an INVx1 drives the engine pin)
 and 779 ps in the engine. The top's own timing of this path, on the engine's Liberty view,
-was not read; its worst setup slack over the whole top was +0.020 ns, so the view gives
-this arc at least 20 ps more than flat timing does. Why has not been diagnosed.
+was not read; the worst setup slack of clk over the whole top is +0.0117 ns in its third
+whole sign-off run (+0.020 ns by the flow's own extraction), so the view gives this arc at
+least 12 ps more than flat timing does. Why has not been diagnosed.
 
 Hold at the slow corner was met by 19.4 ps (``egr_ready[15]`` to
 ``g_channel[15].u_egress.in_ready``). The session was stopped in its last step, the search

@@ -107,13 +107,38 @@ OPEN for its record, and its passing run ended while the top's run was under way
 whole run of the top should find it, so the pending row for levels is gone. The figure
 record has no row for the top, which only a passing whole run writes.
 
+Third whole run of the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top was rebuilt from an empty build folder with the denser grid over the SRAM band of
+commit 6816e37 (runs/ldpc_top_route.rst, Power grid) and run whole on commit bf80370 (6
+cores, ``--record``). A first start at 10 cores was stopped after 11 minutes, when three
+gate-level simulator builds at once (15, 10 and 9 GB) ran the machine out of memory and the
+synthesized netlist's bench failed to build (``Verilator threw signal 9``). When this record was written
+the run had passed 21 checks (size, structure, equiv, design, placement, bench, rtl, coverage,
+gatesim, mutants, lvs, crossings, power, grid, parasitics, electrical, corners, slack, drc,
+macros and the lock); its IR drop, routing, timing audit and levels checks had not ended.
+The figures below are read from its slack reports.
+
+===========================  ===========================================================
+Figure                       Third whole run of the top
+===========================  ===========================================================
+Worst setup, clk             +0.0117 ns (func, SS)
+Worst setup, axi_clk         +0.3035 ns (func, SS)
+Worst hold, clk              +0.0025 ns (func and shift, FF:
+                             ``u_register_file.iteration_limit[0]`` to
+                             ``u_config_pipeline.copy_iteration_limit[0]``)
+Worst hold, axi_clk          +0.0090 ns (FF)
+===========================  ===========================================================
+
 Not run or not judged
 ---------------------
 
 - No whole run of the top has passed, so the top is not signed off.
 - The second run's power and ir come from a separate run of those two checks on the same
-  layout, not from the whole run.
+  layout, not from the whole run; the third run's come from the whole run itself.
 - The top's timing rests on the engine's Liberty views and on the SRAM's typical-only view;
-  flat timing of both levels is the own check ``make flat-timing``, recorded below.
+  flat timing of both levels is the own check ``make flat-timing``, recorded in
+  flat_timing.rst.
 - Port budgets, the engine's Liberty views and flat timing are not compared by the sign-off
   command.

@@ -20,10 +20,12 @@ registers in [doc/interface.rst](doc/interface.rst), chip integration in
 ## Status
 
 The design is **not signed off**. Both levels have been taken to GDS and judged by whole
-sign-off runs. The engine's last whole run passed every check (SIGNOFF OPEN only for its
-figure record, see below); the top's runs and what they left open are in
-[runs/signoff_whole.rst](runs/signoff_whole.rst). Every check that does not pass yet stands in
-`signoff/pending` with its reason.
+sign-off runs. The engine passed a whole run (SIGNOFF PASS, commit c0d0d88); its run on the
+rebuilt layout of commit 1a1fab9 passed every check that ended, but its timing audit did not
+end within its time limit. The top's runs and what they left open are in
+[runs/signoff_whole.rst](runs/signoff_whole.rst), flat timing in
+[runs/flat_timing.rst](runs/flat_timing.rst). Every sign-off check that does not pass yet
+stands in `signoff/pending` with its reason.
 
 **RTL freeze** is declared at commit `796b0c7`, the last commit that changed `rtl/`. The
 whole sign-off runs and the own checks of this pass called for no RTL change (the top's
@@ -31,30 +33,31 @@ structure findings are unused write-data bits and constant response bits, listed
 their reasons in its configuration). From here an RTL change needs a reason from a report,
 a review or a failing test, recorded in `runs/`.
 
-Targets against measured results. Figures come from the runs named, on the sources of
-commit `0845a3e` unless a run record says otherwise.
+Targets against measured results. The layouts are those of commit `6816e37` (no layout
+input has changed since), rebuilt from an empty build folder; the runs named ran on commit
+`1a1fab9` or `bf80370`, unless the row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | engine: setup +0.056 ns, hold +0.011 ns (whole sign-off run); top: setup +0.011 ns, hold +0.009 ns (second whole run) | [runs/signoff_whole.rst](runs/signoff_whole.rst) |
-| AXI4-Lite clock | 425 MHz | met in the top's slack check with the core clock | [runs/signoff_whole.rst](runs/signoff_whole.rst) |
-| Flat timing | both levels with their parasitics, both modes, both corners | engine alone: setup +0.042 ns and hold +0.010 ns worst over both modes and corners; the top's four sessions (27 GB each) were not run to the end | `make flat-timing` |
-| Placed timing | setup slack at SS after placement of at least -0.059 ns (5% of the period) | engine +0.112 ns; top +0.002 ns | [runs/ldpc_engine_place.rst](runs/ldpc_engine_place.rst), [runs/ldpc_top_route.rst](runs/ldpc_top_route.rst) |
+| Core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | engine: setup +0.056 ns, hold +0.011 ns; top: setup +0.012 ns, hold +0.003 ns (whole run of commit bf80370) | whole sign-off runs, [runs/signoff_whole.rst](runs/signoff_whole.rst) |
+| AXI4-Lite clock | 425 MHz | axi_clk setup +0.304 ns at SS, hold +0.009 ns at FF, in the top's whole run | [runs/signoff_whole.rst](runs/signoff_whole.rst) |
+| Flat timing | both levels with their parasitics, both modes, both corners | func at SS: setup -0.000 ns (-0.4 ps at 2 endpoints, ingress to engine 13's aligner), hold +0.019 ns; func at FF: setup +0.262 ns, hold +0.009 ns; shift mode not run | `make flat-timing`, [runs/flat_timing.rst](runs/flat_timing.rst) |
+| Placed timing | setup slack at SS after placement of at least -0.059 ns (5% of the period) | engine +0.112 ns; top +0.089 ns | [runs/ldpc_engine_place.rst](runs/ldpc_engine_place.rst), [runs/ldpc_top_route.rst](runs/ldpc_top_route.rst) |
 | Throughput | at most 288 cycles per three-iteration frame | 288 (`FIGURE frame_cycles`) | testbench `+test=workload` |
-| Results | bit-exact to the reference model | all 12 runs pass | bench check of both whole runs |
-| Coverage | 90% of lines and branches | engine 100% and 100%, top 100% and 100% | coverage check, both whole runs and CI |
+| Results | bit-exact to the reference model | every run passes | bench check of the whole runs |
+| Coverage | 90% of lines and branches | engine 100% and 100%, top 100% and 100% | coverage check, whole runs and CI |
 | Engine size | 26,000 cells (ceiling 52,000) | 29,617 cells, 3,444 flops | [runs/synth_first.rst](runs/synth_first.rst) |
-| Top's own size | 14,000 cells (ceiling 28,000) | 28,850 cells synthesized; 76,710 placed and routed with 23,200 hold buffers | [runs/synth_first.rst](runs/synth_first.rst), [runs/ldpc_top_route.rst](runs/ldpc_top_route.rst) |
-| SLVT share | at most 35% at each level | engine 0.4%, top 4.4% (final netlists) | `make slvt` |
+| Top's own size | 14,000 cells (ceiling 28,000) | 28,930 cells synthesized; 76,331 placed and routed, most of the rest hold buffers | [runs/synth_first.rst](runs/synth_first.rst), [runs/ldpc_top_route.rst](runs/ldpc_top_route.rst) |
+| SLVT share | at most 35% at each level | engine 0.4% (135 of 34,223), top 4.8% (3,635 of 76,331), final netlists | `make slvt` |
 | Engine utilization | 52% | 50.2% placed, 53.8% routed | [runs/ldpc_engine_route.rst](runs/ldpc_engine_route.rst) |
 | Channels between engines | at most 12 um | 11.664 um | `make floorplan-check` |
 | Outline | about 2:1 | 667.44 x 332.64 um (2.01:1) | [runs/ldpc_top_route.rst](runs/ldpc_top_route.rst) |
 | Routing layers | engine M1 to M6, top M1 to M7, M8 and M9 power | engine to M6 and top to M7, both with no router violation | [runs/ldpc_top_route.rst](runs/ldpc_top_route.rst) |
-| Static IR drop | 3% per rail (engine 1%, top 2%) | engine 0.17% on VDD and 0.23% on VSS; top 2.46% on VDD and 2.42% on VSS, over its 2% share; both levels together 2.63% and 2.66%, within 3% | `make ir-sum` |
-| Idle power | at most 15% of full load | 4.66% for the whole top (21.1 mW idle, 452.6 mW full load: engines, the top's own cells and the 64 SRAMs) | `make idle-power` on the final netlists of the 09:34 top layout (commit 65dc59c) |
+| Static IR drop | 3% per rail (engine 1%, top 2%) | top 2.46% on VDD and 2.42% on VSS on the layout before the denser grid (second whole run); the rebuilt layout's drop had not been read when this was written; engine 0.23% on VSS | `make ir-sum` |
+| Idle power | at most 15% of full load | 4.69% for the whole top (21.2 mW idle, 452.7 mW full load: engines, the top's own cells and the 64 SRAMs) | `make idle-power` |
 | Scan | every flop in a chain, no bit lost | engine 1 chain, top 17 chains of 66,821 flops with the engines, flushed without error | `make scan-shift` on the final netlists |
 | Reset | no control output unknown after reset | passes on RTL, synthesized and final netlists of both levels | `make reset-x` |
-| Clock uncertainty, port budgets | 35 ps setup, 8 ps hold; ingress 530 ps, egress 590 ps, AXI4-Lite 1,290 ps | in the SDC; sdc, constrained and clocks checks pass at both levels | whole sign-off runs |
+| Clock uncertainty, port budgets | 35 ps setup, 8 ps hold; ingress 530 ps, egress 590 ps, AXI4-Lite 1,290 ps | in the SDC; sdc, constrained and clocks checks pass at the top, and passed at the engine in its run of commit c0d0d88 | whole sign-off runs |
 
 Figures that rest on the SRAM's timing view are estimates, because the platform gives that
 macro a typical corner only.
@@ -73,32 +76,36 @@ Closed:
 * Layout of both levels to GDS with no router violation: scan chains stitched by location
   (one in each engine, 17 at the top), clock trees with the SRAM clocks hung on the branch
   gates, routing, ECO and fill, and the engine's LEF and per-corner Liberty views.
-* The engine's whole sign-off run: every check passes.
+* The engine's whole sign-off run of commit c0d0d88: every check passes (SIGNOFF PASS).
 * Own checks, each seen failing on its bad inputs, all run by `make signoff`: reset from X at
   both levels, SLVT share, the floorplan check, scan shift of both final netlists, idle power
-  of the whole top, flat timing of the hierarchy and the IR drop summed per rail.
+  of the whole top (which now fails on any driver with loads that the parasitics leave
+  unannotated or partly annotated), flat timing of the hierarchy and the IR drop summed per
+  rail.
+* The top's power grid over the SRAM band: M8 and M9 at 10.8 um and wide M5 straps over each
+  SRAM (commit 6816e37). Its effect on the static drop is modelled (`make ir-band-model`: 2.19% before, 0.67% after), not yet read by the sign-off command.
 
 Open:
 
-* The top is not signed off. Its second whole run passed 23 checks, including slack,
-  electrical, drc, lvs and the timing audit. Its structure, equiv and rtl misses are
-  answered in its configuration, and a run of those three checks alone passes. Power
-  passed in a separate run after the whole run's power bench was killed for lack of memory.
-* The top's static IR drop is 2.46% on VDD and 2.42% on VSS against its 2% share, at an SRAM
-  at the band's east end (row in `signoff/pending`); the cure is a denser grid over the SRAMs
-  in a new top layout.
+* The top is not signed off. Its third whole run, on the rebuilt layout with the denser grid (commit bf80370), had passed 21 checks, slack, electrical, drc, lvs, power and gatesim among them, when this was written; its IR drop, routing, timing audit and levels checks had not ended ([runs/signoff_whole.rst](runs/signoff_whole.rst)). The ir row stays in `signoff/pending` until the drop is read on this layout.
 * The top's figure record (`runs/signoff.csv`) waits for a passing whole run of the top.
-* Flat timing of the whole hierarchy was run only on the engine. A session of the flat top
-  takes about 27 GB and 15 minutes, and the four sessions did not fit beside the sign-off
-  runs in this pass.
-* Idle power (4.66%) comes from the top's layout before its last ECO (commit 65dc59c); it
-  was not run again on the final one. The check does not yet fail on nets whose
-  parasitics are only partly read.
+* The engine's whole run on the rebuilt layout (commit 1a1fab9) passed 22 checks with the
+  passing run's figures, but its timing audit (sdc, constrained, exceptions, clocks) had not
+  ended after 180 minutes, with flat timing sessions running beside it. The four rows stand
+  in `signoff/pending`; a run alone is due. Without it the top's levels check cannot pass.
+* Flat timing misses setup by 0.4 ps at two endpoints in mode func at SS, from
+  `g_channel[13].u_ingress.out_data[114]` into engine 13's aligner, where the top's own
+  timing on the engine's Liberty view has at least 12 ps to spare (the top's whole run); the cause has not been
+  diagnosed, and a top ECO or a closer engine view is due. The shift sessions were not run,
+  and no session reached its boundary figures ([runs/flat_timing.rst](runs/flat_timing.rst)).
+* The idle power check's bad inputs last ran on commit ff32e4c, before the change to its
+  loadless-driver test in bf80370; the good run is from bf80370.
 * The SRAM under load draws about 4.7 mW by its Liberty, against the 1.5 mW that the
   specification's power budget assumes; the power check passes with the Liberty figure.
-* The top's own logic is 28,850 cells synthesized against 14,000 planned (within the
-  ceiling), and layout adds about 23,200 hold buffers, since every port's hold budget is 0
-  from the mean clock arrival across a deep clk tree.
+* The top's own logic is 28,850 cells synthesized against 14,000 planned. Layout takes it
+  from 45,728 cells placed to 76,331 routed; in the layout of commit 65dc59c, 23,174 of such
+  added cells were hold buffers, since every port's hold budget is 0 from the mean clock
+  arrival across a deep clk tree.
 
 ## Building
 
@@ -108,7 +115,7 @@ Verilator, OpenROAD, KLayout, Python 3, and the team's synthesis, layout, simula
 equivalence tools. [tools/README.rst](tools/README.rst) says which tool runs each step and
 which versions were used; everything tool-specific is in `tools/`.
 
-The test command is `make ci`, which `.ci/run` calls on a clean checkout (about 14 minutes on 15 cores, in a dry run of commit 0845a3e). It runs the lock
+The test command is `make ci`, which `.ci/run` calls on a clean checkout (about 14 minutes on 15 cores, in a dry run of commit 0845a3e; a dry run of commit bf80370 passed in 35 minutes at low priority beside the top's whole run). It runs the lock
 check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the model's checks,
 synthesis of both levels, the engine's flow through global placement, the equivalence check
 of that netlist against the RTL, `signoff run --early` at both levels and the floorplan
