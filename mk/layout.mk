@@ -18,7 +18,7 @@ FLOW_LIBRARY := flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/scan.tcl flow/lib/a
 SRAM_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 
 CI_LAYOUT_TARGETS := gpl-engine
-CI_LAYOUT_CHECKS := floorplan-check-engine floorplan-check-fails
+CI_LAYOUT_CHECKS := floorplan-check-engine floorplan-check-fails flat-timing-boundary
 
 # layout_run(block, script, log, variables)
 layout_run = mkdir -p $($(1)_LAYOUT)/logs && \

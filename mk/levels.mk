@@ -1,9 +1,9 @@
 # Checks across both levels: flat timing of the whole hierarchy, and IR drop added per rail
-# Targets: flat-timing, flat-timing-fails, ir-sum, ir-sum-fails
+# Targets: flat-timing, flat-timing-fails, flat-timing-boundary, ir-sum, ir-sum-fails
 
 LEVELS := $(BUILD)/levels
 
-.PHONY: flat-timing flat-timing-fails ir-sum ir-sum-fails
+.PHONY: flat-timing flat-timing-fails flat-timing-boundary ir-sum ir-sum-fails
 
 # ---- Flat timing ----
 # Both levels' final netlists, with the top's parasitics and the engine's read once for each
@@ -115,6 +115,24 @@ flat-timing-fails:
 	@sed -E 's/([ ({,])_0001_([ ),;}])/\1_0001_renamed\2/g' $(ENGINE_LAYOUT)/final.v > $(FLAT_BAD)/renamed_net.v
 	@test "$$(grep -c '_0001_renamed' $(FLAT_BAD)/renamed_net.v)" -ge 2 || { echo "flat-timing-fails: net _0001_ not found to rename"; exit 1; }
 	$(call flat_bad_case,renamed_net,FLAT_NETLISTS=$(FLAT_BAD)/renamed_net.v FLAT_SDC_PREFIX=constraints/ldpc_engine,^FAIL: [1-9][0-9]* unannotated)
+	$(MAKE) --no-print-directory flat-timing-boundary
+
+# The boundary search on a hierarchy small enough to know its answer by hand
+# (tests/cases/flat_boundary, with parasitics that its script writes): the worst setup
+# crossing enters the block at u_b/r1, the worst hold crossing leaves it from u_b/r2.
+FLAT_CASE := tests/cases/flat_boundary
+flat-timing-boundary:
+	@rm -rf $(FLAT_BAD)/boundary_case && mkdir -p $(FLAT_BAD)/boundary_case
+	@python3 $(FLAT_CASE)/make_spef.py $(FLAT_BAD)/boundary_case
+	@$(MAKE) --no-print-directory flat-timing FLAT_TIMING_DIR=$(FLAT_BAD)/boundary FLAT_DESIGN=parent \
+	  FLAT_NETLISTS=$(FLAT_CASE)/netlist.v FLAT_SPEF=$(FLAT_BAD)/boundary_case/parent.spef \
+	  FLAT_BLOCK_SPEFS=blk=$(FLAT_BAD)/boundary_case/blk.spef \
+	  FLAT_SDC_PREFIX=$(FLAT_CASE)/parent FLAT_STAMP=$(FLAT_CASE)/netlist.v FLAT_MODES=func FLAT_CORNERS=slow \
+	  > $(FLAT_BAD)/boundary.log 2>&1 || { cat $(FLAT_BAD)/boundary.log; echo "flat-timing-boundary: the case failed"; exit 1; }
+	@grep -qx 'crossing_setup from t1/QN to u_b/r1/D' $(FLAT_BAD)/boundary/func_slow/paths.txt && \
+	  grep -qx 'crossing_hold from u_b/r2/QN to t2/D' $(FLAT_BAD)/boundary/func_slow/paths.txt || \
+	  { cat $(FLAT_BAD)/boundary/func_slow/paths.txt; echo "flat-timing-boundary: not the crossings known by hand"; exit 1; }
+	@echo "flat-timing-boundary: the worst crossings in and out of the block found"
 
 # ---- IR drop of both levels ----
 # The sign-off command's voltage files of each level, from its whole runs. The engine's drop

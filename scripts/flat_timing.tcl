@@ -167,24 +167,79 @@ foreach {check delay} {setup max hold min} {
 
 # Paths through a block's boundary pins
 # The top's own layout runs time these on the blocks' Liberty views, which only approximate them.
+# Every path through a boundary pin passes a leaf pin on its far side, the block's own loads
+# of an input and the parent's loads of an output, and every path through such a load crossed
+# the boundary. The worst path through the boundary therefore passes the far-side load of
+# least slack. The timer's slack of each load finds the candidates; the paths through the
+# worst few give the figure. Clock pins are left out: clock paths are judged at the flops.
+# A search of paths through all boundary pins at once ran past 25 minutes and 36 GB here.
+proc boundary_loads {instances} {
+  set loads {}
+  foreach instance $instances {
+    foreach pin [get_pins -of_objects $instance] {
+      set direction [get_property $pin direction]
+      if {$direction eq "input"} {
+        set net [[$pin term] net]
+      } elseif {$direction eq "output"} {
+        set net [get_nets -quiet -of_objects $pin]
+      } else {
+        fault "boundary pin [get_full_name $pin] has direction $direction"
+        continue
+      }
+      if {$net eq "" || $net eq "NULL"} {
+        continue
+      }
+      foreach load [get_pins -quiet -of_objects $net] {
+        if {[$load is_hierarchical] || [get_property $load direction] ne "input"} {
+          continue
+        }
+        if {[llength [get_property $load clocks]] > 0} {
+          continue
+        }
+        lappend loads $load
+      }
+    }
+  }
+  return $loads
+}
+
 if {[llength $instances] > 0} {
   step "block boundaries"
   set boundary [get_pins -of_objects $instances]
-  puts "[llength $boundary] boundary pins of [llength $instances] blocks"
-  if {[llength $boundary] == 0} {
-    fault "no boundary pins found"
+  set loads [boundary_loads $instances]
+  puts "[llength $boundary] boundary pins of [llength $instances] blocks, [llength $loads] far-side loads"
+  if {[llength $boundary] == 0 || [llength $loads] == 0} {
+    fault "no boundary pins or no loads beyond them found"
   }
-  foreach {check delay} {setup max hold min} {
-    set ends [find_timing_paths -path_delay $delay -through $boundary -sort_by_slack -group_path_count 1]
-    if {[llength $ends] == 0} {
+  foreach {check delay property} {setup max slack_max hold min slack_min} {
+    set ranked {}
+    foreach load $loads {
+      set slack [get_property $load $property]
+      if {[string is double -strict $slack]} {
+        lappend ranked [list $slack $load]
+      }
+    }
+    set ranked [lsort -real -index 0 $ranked]
+    # A search frees the paths of the one before it, so only slacks are kept across searches.
+    set worst_slack ""
+    foreach candidate [lrange $ranked 0 9] {
+      set load [lindex $candidate 1]
+      foreach path [find_timing_paths -path_delay $delay -through $load -sort_by_slack -group_path_count 1] {
+        if {$worst_slack eq "" || [$path slack] < $worst_slack} {
+          set worst_slack [$path slack]
+          set worst_load $load
+        }
+      }
+    }
+    if {$worst_slack eq ""} {
       fault "no $check path through a block boundary"
       continue
     }
-    set path [lindex $ends 0]
-    set slack [format %.3f [expr {[$path slack] * 1e9}]]
+    set worst_path [lindex [find_timing_paths -path_delay $delay -through $worst_load -sort_by_slack -group_path_count 1] 0]
+    set slack [format %.3f [expr {[$worst_path slack] * 1e9}]]
     lappend figures crossing_${check}_${mode}_${corner}_ns $slack
-    lappend paths crossing_$check [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
-    report_checks -path_delay $delay -through $boundary -format full_clock_expanded -digits 3 >> $out_dir/crossing.rpt
+    lappend paths crossing_$check [get_full_name [get_property $worst_path startpoint]] [get_full_name [get_property $worst_path endpoint]]
+    report_checks -path_delay $delay -through $worst_load -format full_clock_expanded -digits 3 >> $out_dir/crossing.rpt
   }
 }
 
