@@ -18,6 +18,15 @@ sdc = ["constraints/ldpc_engine.func.sdc"]
 name = "shift"
 sdc = ["constraints/ldpc_engine.shift.sdc"]
 
+# The top's testbench reaches the engine only through the stream buffers and SRAMs, which
+# take egr_last and the write port with their strobes alone and sts_busy as a clock enable.
+# This bench drives the engine's own ports and holds those outputs to their rules.
+[[extra_bench]]
+top = "ldpc_engine_tb"
+files = ["rtl/memory/ldpc_frame_ram.sv", "tb/engine/ldpc_engine_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=ports"]
+
 # The engine holds no SRAM, but the top's testbench that tests it in place does.
 [[macro]]
 name = "fakeregfile_128x64"
