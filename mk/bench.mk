@@ -53,3 +53,37 @@ bench: $(BENCH_BINARY)
 	done < $(BENCH_DIR)/runs.txt; \
 	printf 'all runs %.1f s\n' "$$(awk "BEGIN { print $$(date +%s.%N) - $$total_start }")"; \
 	exit $$failed
+
+# Engine testbench at the engine's own ports, and the runs that the engine's sign-off
+# configuration gives it as an extra bench
+ENGINE_BENCH_DIR := $(BUILD)/bench_engine
+ENGINE_BENCH_BINARY := $(ENGINE_BENCH_DIR)/obj/ldpc_engine_tb
+ENGINE_BENCH_SOURCES = tb/models/ICGx1_ASAP7_75t_R.sv $(call bench_files,rtl/engine/files.f rtl/memory/models.f) \
+  rtl/memory/ldpc_frame_ram.sv tb/engine/ldpc_engine_tb.sv
+
+.PHONY: bench-engine
+
+$(ENGINE_BENCH_BINARY): $(ENGINE_BENCH_SOURCES) rtl/engine/files.f rtl/memory/models.f
+	@mkdir -p $(ENGINE_BENCH_DIR)
+	verilator --binary --timing -j $(BENCH_JOBS) --assert -Wno-fatal --timescale 1ns/1ps \
+	  --x-assign unique --x-initial unique --top-module ldpc_engine_tb \
+	  -Mdir $(ENGINE_BENCH_DIR)/obj -o ldpc_engine_tb $(ENGINE_BENCH_SOURCES) > $(ENGINE_BENCH_DIR)/build.log 2>&1 || \
+	  { tail -30 $(ENGINE_BENCH_DIR)/build.log; echo "engine bench build failed, see $(ENGINE_BENCH_DIR)/build.log"; exit 1; }
+
+bench-engine: $(ENGINE_BENCH_BINARY)
+	@python3 -c 'import tomllib; print("\n".join(b for e in tomllib.load(open("signoff/ldpc_engine.toml", "rb"))["extra_bench"] for b in e["plusargs"]))' > $(ENGINE_BENCH_DIR)/runs.txt
+	@failed=0; \
+	while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | sed -e 's/+//g' -e 's/ /,/g'); \
+	  log=$(ENGINE_BENCH_DIR)/$$name.log; \
+	  start=$$(date +%s.%N); \
+	  $(ENGINE_BENCH_BINARY) $(BENCH_START_ARGS) $$plusargs $(BENCH_EXTRA) +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || true; \
+	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|Assertion failed' $$log; then \
+	    verdict=pass; \
+	  else \
+	    verdict=FAIL; failed=1; grep -E '^ERROR|BENCH FAIL|%Error' $$log | head -5; \
+	  fi; \
+	  printf '%-24s %6.1f s  %s\n' "$$name" "$$seconds" "$$verdict"; \
+	done < $(ENGINE_BENCH_DIR)/runs.txt; \
+	exit $$failed

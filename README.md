@@ -71,7 +71,9 @@ Closed:
 * The RTL of both levels at full size, bit-exact to the model in every testbench run, at
   288 cycles per three-iteration frame, and frozen at `796b0c7`.
 * The testbench: 12 runs; mutants and coverage pass in both whole runs, and coverage now
-  runs in CI.
+  runs in CI. A second testbench drives one engine at its own ports and counts as the
+  engine's extra bench for mutants and coverage, though not in a release run. The survivors
+  of the draw and what became of them are in [runs/mutant_survivors.rst](runs/mutant_survivors.rst).
 * Constraints for modes func and shift at both levels.
 * Layout of both levels to GDS with no router violation: scan chains stitched by location
   (one in each engine, 17 at the top), clock trees with the SRAM clocks hung on the branch
@@ -126,6 +128,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make bench` | builds the testbench in Verilator and runs every run |
+| `make bench-engine` | the same for the engine's own testbench and its runs |
 | `make model-check`, `make code`, `make cases` | the code generator's rules, and the generated package, table and vectors against their generators |
 | `make synth-engine`, `make synth-top`, `make cells` | synthesis of each level, and cell counts by unit |
 | `make place-engine`, `make gds-engine`, `make views-engine` | the engine's layout to placement, to GDS, and its LEF and Liberty views |
