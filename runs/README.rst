@@ -28,3 +28,6 @@ signoff_whole.rst; runs/signoff.csv holds the engine's figures as the sign-off c
 
 Flat timing of the whole hierarchy, the own check beside the sign-off command, is in
 flat_timing.rst.
+
+The mutants that survived the whole runs' draws, and the engine testbench that now catches
+four of them, are in mutant_survivors.rst.

@@ -1,0 +1,88 @@
+Mutant survivors
+================
+
+The whole sign-off runs of both levels passed the mutants check with six survivors, five
+in the engine's draw and one in the top's. We read each one against the RTL and worked out
+what it changes at the ports of its level, in any cycle. Four of them change an output of
+the engine that the top never passes on, so the top's testbench could not see them. They
+are now caught by a testbench of the engine alone, ``tb/engine/ldpc_engine_tb.sv`` (run
+``test=ports``), which the engine's sign-off configuration lists as an extra bench. The
+other two change no output in any state that a reset leads to, and they stay survivors.
+
+Cause
+-----
+
+The top takes the engine's outputs through parts that read them only under a strobe. The
+egress buffer loads ``egr_last`` with a beat only on a transfer, the SRAMs ignore
+``mem_waddr``, ``mem_wdata`` and ``mem_wch`` while ``mem_wen`` is low, and ``sts_busy``
+drives only clock gates (the engine's root gate and the channel's branch gate). The sign-off command's own check of
+the bench fails a bench that reaches inside the design, so the top's testbench cannot
+watch the engine's pins either.
+
+==========  ======  =================================================  ==================================================
+Draw        Mutant  Change                                             Effect at the ports
+==========  ======  =================================================  ==================================================
+engine      2       ``issue`` stuck at 1 in egress ``pending``         ``sts_busy`` stays high once a frame has woken the
+                                                                       engine, so both clock gates of the channel stay open
+engine      9       ``~reset_n`` inverted in the write gate's enable   ``mem_waddr`` and ``mem_wch`` keep their values
+                                                                       through a reset, and ``mem_wch`` is 1 from the
+                                                                       first cycle after it, while ``mem_wen`` is low
+engine      29      ``busy_next`` stuck at 1 in ``sts_busy``'s         as mutant 2
+                    register
+engine      94      ``~reset_n`` inverted in the egress tag gate's     a reset that comes while egress stands at or issues
+                    enable                                             row 63 leaves ``egr_last`` high until the next frame's
+                                                                       first beat, while ``egr_valid`` is low
+engine      97      ``active_next`` stuck at 1 in ``align_group``      none from a reset (below)
+top         20      engine 3's root gate enable stuck at 1             none; the engine's clock runs while it is idle
+==========  ======  =================================================  ==================================================
+
+Fix
+---
+
+The engine testbench drives one engine with its four frame SRAMs on the free clock and the
+register file's reset configuration. It sends a frame to the idle engine, then a frame
+whose egress is held after 59 beats (the queue is then full and egress stands at row 63)
+while an 8-cycle reset comes, then a third frame with egr_ready low three cycles in ten.
+Every beat is compared with ``sustained.hex``. The rules it adds to the top's checks are
+these:
+
+* ``sts_busy`` is high from the first accepted beat of a frame until its last egress beat
+  is taken, and low from the next cycle while no frame is held.
+* From a reset until the first write, ``mem_waddr`` is 0 and ``mem_wch`` is 0.
+* From a reset until the first egress beat, ``egr_last`` is low.
+
+Its run takes 0.1 s (1,337 cycles). It passed from zeros, from all ones and from random
+starts with seeds 1, 2, 3 and 7, and at a period of 2 ns. On the engine's mutated netlist of
+the last draw it failed on mutants 2, 9, 29 and 94 and passed on 97 and with no mutant on:
+
+=======  ============================================  ===========================================================
+Mutant   Top testbench (last whole run)                Engine testbench
+=======  ============================================  ===========================================================
+2        passes all 12 runs                            sts_busy high with no frame held, from cycle 414
+9        passes all 12 runs                            mem_wch 1 after the first reset, mem_waddr 71 after the second
+29       passes all 12 runs                            sts_busy high with no frame held, from cycle 414
+94       passes all 12 runs                            egr_last high after the reset during egress (cycle 846)
+97       passes all 12 runs                            passes
+=======  ============================================  ===========================================================
+
+Note that the sign-off command does not count an extra bench in a release run, so there the
+four are survivors again. The engine's bars are met without them.
+
+What stays open
+---------------
+
+Mutant 97 is equivalent from reset. While ``active`` is low, ``loading`` is high and
+``group`` is 0: reset sets them so, a frame leaves ``active`` only at the decision cycle,
+where ``group`` has just wrapped to 0 and ``frame_end`` raises ``loading``, and an idle
+engine does not advance. So whenever ``active_next`` is low, ``loading_next`` is high and
+``group_next`` is 0, and the mutated term is 0 as before. The sign-off command's proof
+starts from all zeros, where ``loading`` is low, and that state is where it found its
+difference. No test can catch this mutant, and it stays a survivor.
+
+Mutant 20 holds a clock gate open. Each of the engine's registers that the root gate stops
+either holds its own next value while the engine is idle or sits behind a leaf gate whose
+enable is low, so the extra edges change no output. We read this for the sequencer's
+registers only, and the rest is supported by runs alone: every run of the top's testbench
+passes with the mutant, and the engine testbench passes on a copy of the engine with the
+gate tied open. It costs idle power alone, which the sign-off power check and the project's
+idle power check measure on netlists, not on the mutated RTL. It stays a survivor.
