@@ -65,6 +65,31 @@ Mutant   Top testbench (last whole run)                Engine testbench
 97       passes all 12 runs                            passes
 =======  ============================================  ===========================================================
 
+The sign-off command's mutants check of the engine on commit 57283b0 (``signoff run
+signoff/ldpc_engine.toml --only mutants``, same draw) reports:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1622 s
+   all      100 % (at least 85), 30 of 30 caught (0 others proved equivalent, 1 set aside)
+   control  95 % (at least 70), 19 of 20 caught (4 others proved equivalent)
+   survivor 97 (control): rtl/engine/ldpc_engine_sequencer.sv:155: u_sequencer.active_next stuck at 1 ...
+
+=========  ==================  ==================
+Draw       Last whole run      With the new bench
+=========  ==================  ==================
+all        27 of 30 (90%)      30 of 30 (100%)
+control    18 of 20 (90%)      19 of 20 (95%)
+=========  ==================  ==================
+
+Each of mutants 2, 9, 29 and 94 was caught by run ``ldpc_engine_tb.test=ports``. In a run
+of commit da8f793 with ``--only mutants,bench,coverage``, the bench check (the top's 12
+runs, 22.2 s together) and the coverage check passed, and the machine's out-of-memory
+killer then ended the run during its mutants check, which was run again alone. The engine bench adds 0.1 s. By hand it also passed on the
+engine's synthesized and final netlists from the sign-off command's gatesim folder, from
+three random starts and from all ones (0.3 to 0.4 s a run); the gatesim check itself was
+not run.
+
 Note that the sign-off command does not count an extra bench in a release run, so there the
 four are survivors again. The engine's bars are met without them.
 
