@@ -41,6 +41,22 @@ the pending list until a run alone has ended them. The option ``--record`` rewro
 runs/signoff.csv without the audit's figures; the committed file keeps the passing run's.
 Without a passing engine run on this GDS, the top's levels check cannot pass.
 
+The same layout was run whole once more on commit c7beba1 (5 cores, ``--record``), with no
+flat timing beside it, only the top's whole runs and a mutants check. The two audits again
+ran on a core each at full speed, and again had not ended when the 180 minutes ran out
+(194 minutes in all)::
+
+  SIGNOFF OPEN ldpc_engine (not signed off): 22 passed; open: clocks, sdc, constrained, exceptions
+  figures: ... power_mw=8.556 period_ns=1.176 setup_slack_ns=0.05569 hold_slack_ns=0.011025
+
+Every figure equals the passing run's. So the audit ended within 98 minutes in one run and
+not within 180 in two, on the same engine sources and the same layout figures. The
+audits had a core each at full speed throughout, so a shortage of cores does not explain
+it; why the time differs was not found. The four rows now stand in the pending list as ``tool:``
+rows, to be tried again; the passing run of commit c0d0d88 is the only evidence that the
+engine meets them, and no own check stands in for the audit. As before, ``--record`` rewrote
+runs/signoff.csv without the audit's figures, and the committed file keeps the passing run's.
+
 ldpc_top
 --------
 
