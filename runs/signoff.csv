@@ -16,3 +16,20 @@ ldpc_engine,setup_slack_ns,0.05569
 ldpc_engine,synth_cells,29617
 ldpc_engine,timed_endpoints,14464
 ldpc_engine,wire_length_um,238860
+ldpc_top,bench_frame_cycles,288
+ldpc_top,bench_idle_from_ns,168
+ldpc_top,bench_idle_to_ns,3695
+ldpc_top,bench_workload_from_ns,1145
+ldpc_top,bench_workload_to_ns,2838
+ldpc_top,cell_area_um2,9763.23
+ldpc_top,core_area_um2,222017
+ldpc_top,die_area_um2,222017
+ldpc_top,excepted_endpoints,0
+ldpc_top,exceptions,2
+ldpc_top,hold_slack_ns,0.002451
+ldpc_top,period_ns,1.176
+ldpc_top,power_mw,416.437
+ldpc_top,setup_slack_ns,0.011718
+ldpc_top,synth_cells,28850
+ldpc_top,timed_endpoints,82054
+ldpc_top,wire_length_um,1.43094e+06
