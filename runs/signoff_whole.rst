@@ -123,36 +123,62 @@ OPEN for its record, and its passing run ended while the top's run was under way
 whole run of the top should find it, so the pending row for levels is gone. The figure
 record has no row for the top, which only a passing whole run writes.
 
-Third whole run of the top
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Third to fifth whole runs of the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top was rebuilt from an empty build folder with the denser grid over the SRAM band of
-commit 6816e37 (runs/ldpc_top_route.rst, Power grid) and run whole on commit bf80370 (6
-cores, ``--record``). A first start at 10 cores was stopped after 11 minutes, when three
-gate-level simulator builds at once (15, 10 and 9 GB) ran the machine out of memory and the
-synthesized netlist's bench failed to build (``Verilator threw signal 9``). When this record was written
-the run had passed 21 checks (size, structure, equiv, design, placement, bench, rtl, coverage,
-gatesim, mutants, lvs, crossings, power, grid, parasitics, electrical, corners, slack, drc,
-macros and the lock); its IR drop, routing, timing audit and levels checks had not ended.
-The figures below are read from its slack reports.
+commit 6816e37 (runs/ldpc_top_route.rst, Power grid). Its third whole run (commit bf80370)
+had passed 21 checks when it was stopped before its IR drop, routing, timing audit and
+levels checks had ended. A first start of it at 10 cores had been stopped after 11
+minutes, when three gate-level simulator builds at once (15, 10 and 9 GB) ran the machine
+out of memory (``Verilator threw signal 9``). The fourth run (commit c7beba1, 6 cores) had
+passed 24 checks, drc among them, when the machine's out-of-memory killer ended the
+command itself at 90 minutes: a mutants check beside it had built two coverage benches of
+about 14 GB at once. Since then a check run beside a whole run gets the killer's first
+turn (``oom_score_adj`` 1000).
 
-===========================  ===========================================================
-Figure                       Third whole run of the top
-===========================  ===========================================================
-Worst setup, clk             +0.0117 ns (func, SS)
-Worst setup, axi_clk         +0.3035 ns (func, SS)
-Worst hold, clk              +0.0025 ns (func and shift, FF:
-                             ``u_register_file.iteration_limit[0]`` to
-                             ``u_config_pipeline.copy_iteration_limit[0]``)
-Worst hold, axi_clk          +0.0090 ns (FF)
-===========================  ===========================================================
+The fifth run (commit 8e095fb, 6 cores, ``--record``, 139 minutes) ended every check::
+
+  SIGNOFF FAIL ldpc_top (not signed off): 27 passed; failed: ir, levels, record
+  ir: fail pending/*: nothing fails under the pending row ldpc_top:ir: remove the row
+  levels: fail ldpc_engine: no run of its own has judged this GDS
+  record: fail pending/*: nothing fails under the pending row ldpc_top:record: remove the row
+  figures: ... power_mw=416.44 period_ns=1.176 setup_slack_ns=0.011718 hold_slack_ns=0.002451
+
+Two of the three misses are rows of the pending list that nothing fails under any more.
+The static drop on the denser grid is within the top's 2% share, so the ir row is gone, and
+the run wrote the top's 17 figures to runs/signoff.csv, so the record row is gone too. The
+levels check needs a passing run of the engine on the same GDS, and the engine's two runs
+on it ended open on their timing audit (above); the levels row follows the engine's
+``tool:`` rows. Every other check passed, the timing audit of both modes (sdc, constrained,
+exceptions, clocks) included.
+
+===========================  ============================  =================================
+Figure                       Second whole run (c0d0d88)    Fifth whole run (8e095fb)
+===========================  ============================  =================================
+Worst setup, clk             +0.0109 ns                    +0.0117 ns (func, SS, ``ing_valid[2]``
+                                                           to ``g_channel[2].u_branch_gate``)
+Worst setup, axi_clk                                       +0.3035 ns (func, SS)
+Worst hold                   +0.0087 ns                    +0.0025 ns (func and shift, FF,
+                                                           ``u_register_file.iteration_limit[0]``
+                                                           to ``u_config_pipeline``)
+Static drop, VDD             2.46% (17.2 mV)               0.93% (6.48 mV, at ``g_channel[6].u_ram2``)
+Static drop, VSS             2.42% (17.0 mV)               1.00% (6.99 mV, at ``g_channel[2].u_ram2``)
+Drop with the engine's       2.63% and 2.66%               1.10% and 1.23% (``make ir-sum``)
+Power                        416.14 mW                     416.44 mW
+Wire length                  1.4263e+06 um                 1.4309e+06 um
+===========================  ============================  =================================
+
+The drop figures of the second run come from a run of the ir check alone on that layout.
+The engine's share in ``make ir-sum`` is from its whole run of commit c7beba1 (0.17% on VDD,
+0.235% on VSS).
 
 Not run or not judged
 ---------------------
 
 - No whole run of the top has passed, so the top is not signed off.
 - The second run's power and ir come from a separate run of those two checks on the same
-  layout, not from the whole run; the third run's come from the whole run itself.
+  layout, not from the whole run; the fifth run's come from the whole run itself.
 - The top's timing rests on the engine's Liberty views and on the SRAM's typical-only view;
   flat timing of both levels is the own check ``make flat-timing``, recorded in
   flat_timing.rst.

@@ -20,9 +20,11 @@ registers in [doc/interface.rst](doc/interface.rst), chip integration in
 ## Status
 
 The design is **not signed off**. Both levels have been taken to GDS and judged by whole
-sign-off runs. The engine passed a whole run (SIGNOFF PASS, commit c0d0d88); its run on the
-rebuilt layout of commit 1a1fab9 passed every check that ended, but its timing audit did not
-end within its time limit. The top's runs and what they left open are in
+sign-off runs. The engine passed a whole run (SIGNOFF PASS, commit c0d0d88); its two runs
+on the rebuilt layout (commits 1a1fab9 and c7beba1) passed every check that ended, but its
+timing audit did not end within its time limit. The top's whole run of commit 8e095fb
+passed 27 checks; it failed levels, because the engine has no passing run on this GDS, and
+two pending rows that nothing failed under any more, which are now gone. The runs are in
 [runs/signoff_whole.rst](runs/signoff_whole.rst), flat timing in
 [runs/flat_timing.rst](runs/flat_timing.rst). Every sign-off check that does not pass yet
 stands in `signoff/pending` with its reason.
@@ -34,14 +36,15 @@ their reasons in its configuration). From here an RTL change needs a reason from
 a review or a failing test, recorded in `runs/`.
 
 Targets against measured results. The layouts are those of commit `6816e37` (no layout
-input has changed since), rebuilt from an empty build folder; the runs named ran on commit
-`1a1fab9` or `bf80370`, unless the row says otherwise.
+input has changed since), rebuilt from an empty build folder. The whole sign-off runs named
+ran on commit `c7beba1` (engine) and `8e095fb` (top), the own checks on `bf80370`, unless the
+row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | engine: setup +0.056 ns, hold +0.011 ns; top: setup +0.012 ns, hold +0.003 ns (whole run of commit bf80370) | whole sign-off runs, [runs/signoff_whole.rst](runs/signoff_whole.rst) |
+| Core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | engine: setup +0.056 ns, hold +0.011 ns; top: setup +0.012 ns, hold +0.003 ns | whole sign-off runs, [runs/signoff_whole.rst](runs/signoff_whole.rst) |
 | AXI4-Lite clock | 425 MHz | axi_clk setup +0.304 ns at SS, hold +0.009 ns at FF, in the top's whole run | [runs/signoff_whole.rst](runs/signoff_whole.rst) |
-| Flat timing | both levels with their parasitics, both modes, both corners | func at SS: setup -0.000 ns (-0.4 ps at 2 endpoints, ingress to engine 13's aligner), hold +0.019 ns; func at FF: setup +0.262 ns, hold +0.009 ns; shift mode not run | `make flat-timing`, [runs/flat_timing.rst](runs/flat_timing.rst) |
+| Flat timing | both levels with their parasitics, both modes, both corners | func at SS: setup -0.000 ns (-0.4 ps at 2 endpoints, ingress to engine 13's aligner, caused by views without derates), hold +0.019 ns; func at FF: setup +0.262 ns, hold +0.009 ns (commit bf80370); shift mode not run | `make flat-timing`, [runs/flat_timing.rst](runs/flat_timing.rst) |
 | Placed timing | setup slack at SS after placement of at least -0.059 ns (5% of the period) | engine +0.112 ns; top +0.089 ns | [runs/ldpc_engine_place.rst](runs/ldpc_engine_place.rst), [runs/ldpc_top_route.rst](runs/ldpc_top_route.rst) |
 | Throughput | at most 288 cycles per three-iteration frame | 288 (`FIGURE frame_cycles`) | testbench `+test=workload` |
 | Results | bit-exact to the reference model | every run passes | bench check of the whole runs |
@@ -53,11 +56,11 @@ input has changed since), rebuilt from an empty build folder; the runs named ran
 | Channels between engines | at most 12 um | 11.664 um | `make floorplan-check` |
 | Outline | about 2:1 | 667.44 x 332.64 um (2.01:1) | [runs/ldpc_top_route.rst](runs/ldpc_top_route.rst) |
 | Routing layers | engine M1 to M6, top M1 to M7, M8 and M9 power | engine to M6 and top to M7, both with no router violation | [runs/ldpc_top_route.rst](runs/ldpc_top_route.rst) |
-| Static IR drop | 3% per rail (engine 1%, top 2%) | top 2.46% on VDD and 2.42% on VSS on the layout before the denser grid (second whole run); the rebuilt layout's drop had not been read when this was written; engine 0.23% on VSS | `make ir-sum` |
+| Static IR drop | 3% per rail (engine 1%, top 2%) | top 0.93% on VDD and 1.00% on VSS; engine 0.17% and 0.24%; both levels together 1.10% and 1.23% | ir check of the whole runs, `make ir-sum` |
 | Idle power | at most 15% of full load | 4.69% for the whole top (21.2 mW idle, 452.7 mW full load: engines, the top's own cells and the 64 SRAMs) | `make idle-power` |
 | Scan | every flop in a chain, no bit lost | engine 1 chain, top 17 chains of 66,821 flops with the engines, flushed without error | `make scan-shift` on the final netlists |
 | Reset | no control output unknown after reset | passes on RTL, synthesized and final netlists of both levels | `make reset-x` |
-| Clock uncertainty, port budgets | 35 ps setup, 8 ps hold; ingress 530 ps, egress 590 ps, AXI4-Lite 1,290 ps | in the SDC; sdc, constrained and clocks checks pass at the top, and passed at the engine in its run of commit c0d0d88 | whole sign-off runs |
+| Clock uncertainty, port budgets | 35 ps setup, 8 ps hold; ingress 530 ps, egress 590 ps, AXI4-Lite 1,290 ps | in the SDC; sdc, constrained and clocks checks pass at the top, and passed at the engine in its run of commit c0d0d88 (its later runs did not end the audit) | whole sign-off runs |
 
 Figures that rest on the SRAM's timing view are estimates, because the platform gives that
 macro a typical corner only.
@@ -85,21 +88,41 @@ Closed:
   unannotated or partly annotated), flat timing of the hierarchy and the IR drop summed per
   rail.
 * The top's power grid over the SRAM band: M8 and M9 at 10.8 um and wide M5 straps over each
-  SRAM (commit 6816e37). Its effect on the static drop is modelled (`make ir-band-model`: 2.19% before, 0.67% after), not yet read by the sign-off command.
+  SRAM (commit 6816e37). The sign-off command reads 0.93% and 1.00% of static drop on it,
+  against 2.46% and 2.42% before (`make ir-band-model` had modelled 0.67%).
+* The top's whole run of commit 8e095fb: 27 checks pass, the timing audit, drc, lvs, power
+  and gatesim among them, the static drop is within its share, and its figures stand in
+  `runs/signoff.csv`.
+* Four of the six mutant survivors of the whole runs are caught by an engine testbench at
+  the engine's own ports ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)).
 
 Open:
 
-* The top is not signed off. Its third whole run, on the rebuilt layout with the denser grid (commit bf80370), had passed 21 checks, slack, electrical, drc, lvs, power and gatesim among them, when this was written; its IR drop, routing, timing audit and levels checks had not ended ([runs/signoff_whole.rst](runs/signoff_whole.rst)). The ir row stays in `signoff/pending` until the drop is read on this layout.
-* The top's figure record (`runs/signoff.csv`) waits for a passing whole run of the top.
-* The engine's whole run on the rebuilt layout (commit 1a1fab9) passed 22 checks with the
-  passing run's figures, but its timing audit (sdc, constrained, exceptions, clocks) had not
-  ended after 180 minutes, with flat timing sessions running beside it. The four rows stand
-  in `signoff/pending`; a run alone is due. Without it the top's levels check cannot pass.
+* The top is not signed off. Its whole run of commit 8e095fb failed levels, which needs a
+  passing run of the engine on the same GDS (`ldpc_top:levels`, a `tool:` row that follows
+  the engine's).
+* The engine's whole runs on the rebuilt layout (commits 1a1fab9 and c7beba1) passed 22
+  checks each with the passing run's figures, but in both the timing audit (sdc,
+  constrained, exceptions, clocks) had not ended after its 180 minutes, where the run of
+  commit c0d0d88 on the same sources ended it within 98. The four rows stand in
+  `signoff/pending` as `tool:` rows, to be tried again. No own check stands in for the
+  audit; the run of commit c0d0d88 is the evidence that the engine meets it. Without a
+  passing engine run on this GDS the top's levels check cannot pass.
 * Flat timing misses setup by 0.4 ps at two endpoints in mode func at SS, from
   `g_channel[13].u_ingress.out_data[114]` into engine 13's aligner, where the top's own
-  timing on the engine's Liberty view has at least 12 ps to spare (the top's whole run); the cause has not been
-  diagnosed, and a top ECO or a closer engine view is due. The shift sessions were not run,
-  and no session reached its boundary figures ([runs/flat_timing.rst](runs/flat_timing.rst)).
+  timing on the engine's Liberty view has at least 12 ps to spare. The cause is in the
+  engine's views: they are written without derates, and the top's cell and net derates
+  leave a view's setup and hold arcs alone, so the view drops the 5% on the engine's
+  internal data and capture clock paths (about 40 ps at this pin). The views need their
+  derates and the top a timing repair against them, and the two endpoints a top ECO. The
+  shift sessions were not run, and no session of the top has reached its boundary figures;
+  the boundary search was rewritten for that and is tested on a small hierarchy only
+  ([runs/flat_timing.rst](runs/flat_timing.rst)).
+* Two mutant survivors have no test that can catch them: mutant 97 of the engine's draw
+  changes no output from any state that a reset reaches, and mutant 20 of the top's holds
+  engine 3's root clock gate open, which costs only idle power. The engine testbench that
+  catches the other four counts for mutants and coverage but not in a release run
+  ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)).
 * The idle power check's bad inputs last ran on commit ff32e4c, before the change to its
   loadless-driver test in bf80370; the good run is from bf80370.
 * The SRAM under load draws about 4.7 mW by its Liberty, against the 1.5 mW that the
