@@ -3,7 +3,9 @@ include = "signoff/ldpc_engine.limits.toml"
 design = "designs/ldpc_engine.json"
 
 # The routed engine's timing audit (port budgets against the tree) took over the stock hour.
-patience = 3
+# On the rebuilt layout it had reached its last part, the register rows, when three hours ran
+# out in two whole runs (runs/signoff_whole.rst), so each tool gets four.
+patience = 4
 
 [files]
 synth = "build/ldpc_engine/synth/ldpc_engine.v"
