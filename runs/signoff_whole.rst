@@ -57,6 +57,24 @@ rows, to be tried again; the passing run of commit c0d0d88 is the only evidence 
 engine meets them, and no own check stands in for the audit. As before, ``--record`` rewrote
 runs/signoff.csv without the audit's figures, and the committed file keeps the passing run's.
 
+The same layout was run whole a third time on commit 3bcd703, with ``patience = 4`` (four
+hours a tool), since in both earlier runs the audit had reached its last part when three
+hours ran out. It ran on 8 cores; for most of its time the top's idle power bad inputs and
+its flat timing sessions ran beside it. The audit's four checks passed after 206 minutes,
+and the run ended::
+
+  PASS  exceptions   3 of 3 items passed, 12357 s
+  PASS  constrained  19 of 19 items passed, 12357 s
+  PASS  clocks       10 of 10 items passed, 12357 s
+  PASS  sdc          20 of 20 items passed, 12358 s
+  SIGNOFF PASS ldpc_engine: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+  figures: ... power_mw=8.556 period_ns=1.176 setup_slack_ns=0.05569 hold_slack_ns=0.011025
+
+The engine is signed off on the rebuilt layout and GDS, the four ``tool:`` rows are gone,
+and runs/signoff.csv was left unchanged by ``--record``, since every figure equals the
+passing run's of commit c0d0d88. Why the audit took 98 minutes in one run and 206 in
+another on the same inputs was not found.
+
 ldpc_top
 --------
 
@@ -184,3 +202,16 @@ Not run or not judged
   flat_timing.rst.
 - Port budgets, the engine's Liberty views and flat timing are not compared by the sign-off
   command.
+
+Levels on the engine's passing run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Once the engine had passed on this GDS (commit 3bcd703, above), a run of the top's levels
+check alone (``--only levels``, its own output folder) passed::
+
+  PASS  levels       1 of 1 items passed, 58 s
+  SIGNOFF PARTIAL ldpc_top (not signed off): 1 passed; not run: ...
+
+So the levels row is gone, and the pending list is empty. The top's layout and GDS are
+those of its fifth whole run, whose every other check passed; a whole run of the top on
+this state, which is what signs it off, has not run yet.

@@ -19,15 +19,16 @@ registers in [doc/interface.rst](doc/interface.rst), chip integration in
 
 ## Status
 
-The design is **not signed off**. Both levels have been taken to GDS and judged by whole
-sign-off runs. The engine passed a whole run (SIGNOFF PASS, commit c0d0d88); its two runs
-on the rebuilt layout (commits 1a1fab9 and c7beba1) passed every check that ended, but its
-timing audit did not end within its time limit. The top's whole run of commit 8e095fb
-passed 27 checks; it failed levels, because the engine has no passing run on this GDS, and
-two pending rows that nothing failed under any more, which are now gone. The runs are in
+The engine is **signed off**; the top is **not signed off yet**. Both levels have been
+taken to GDS and judged by whole sign-off runs. The engine passed a whole run on its
+current layout and GDS (SIGNOFF PASS, commit 3bcd703, with four hours a tool for its timing
+audit). The top's whole run of commit 8e095fb passed 27 checks and failed levels, which
+needed that engine run, and two pending rows that nothing failed under any more. With the
+engine's pass, the top's levels check passes in a run of its own (commit 3bcd703), and
+`signoff/pending` is empty; a whole run of the top on this state has not run yet. Flat
+timing misses setup by 0.4 ps at two endpoints. The runs are in
 [runs/signoff_whole.rst](runs/signoff_whole.rst), flat timing in
-[runs/flat_timing.rst](runs/flat_timing.rst). Every sign-off check that does not pass yet
-stands in `signoff/pending` with its reason.
+[runs/flat_timing.rst](runs/flat_timing.rst).
 
 **RTL freeze** is declared at commit `796b0c7`, the last commit that changed `rtl/`. The
 whole sign-off runs and the own checks of this pass called for no RTL change (the top's
@@ -37,14 +38,14 @@ a review or a failing test, recorded in `runs/`.
 
 Targets against measured results. The layouts are those of commit `6816e37` (no layout
 input has changed since), rebuilt from an empty build folder. The whole sign-off runs named
-ran on commit `c7beba1` (engine) and `8e095fb` (top), the own checks on `bf80370`, unless the
+ran on commit `3bcd703` (engine) and `8e095fb` (top), the own checks on `bf80370`, unless the
 row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | engine: setup +0.056 ns, hold +0.011 ns; top: setup +0.012 ns, hold +0.003 ns | whole sign-off runs, [runs/signoff_whole.rst](runs/signoff_whole.rst) |
 | AXI4-Lite clock | 425 MHz | axi_clk setup +0.304 ns at SS, hold +0.009 ns at FF, in the top's whole run | [runs/signoff_whole.rst](runs/signoff_whole.rst) |
-| Flat timing | both levels with their parasitics, both modes, both corners | func at SS: setup -0.000 ns (-0.4 ps at 2 endpoints, ingress to engine 13's aligner, caused by views without derates), hold +0.019 ns; func at FF: setup +0.262 ns, hold +0.009 ns (commit bf80370); shift mode not run | `make flat-timing`, [runs/flat_timing.rst](runs/flat_timing.rst) |
+| Flat timing | both levels with their parasitics, both modes, both corners | func at SS: setup -0.000 ns (-0.4 ps at 2 endpoints, ingress to engine 13's aligner, caused by views without derates), hold +0.019 ns, through the engines' pins -0.000 and +0.024 ns; shift at SS: setup +8.123 ns, hold +0.029 ns; shift at FF: setup +8.406 ns, hold +0.011 ns (commit 3bcd703); func at FF: setup +0.262 ns, hold +0.009 ns (commit bf80370) | `make flat-timing`, [runs/flat_timing.rst](runs/flat_timing.rst) |
 | Placed timing | setup slack at SS after placement of at least -0.059 ns (5% of the period) | engine +0.112 ns; top +0.089 ns | [runs/ldpc_engine_place.rst](runs/ldpc_engine_place.rst), [runs/ldpc_top_route.rst](runs/ldpc_top_route.rst) |
 | Throughput | at most 288 cycles per three-iteration frame | 288 (`FIGURE frame_cycles`) | testbench `+test=workload` |
 | Results | bit-exact to the reference model | every run passes | bench check of the whole runs |
@@ -60,7 +61,7 @@ row says otherwise.
 | Idle power | at most 15% of full load | 4.69% for the whole top (21.2 mW idle, 452.7 mW full load: engines, the top's own cells and the 64 SRAMs) | `make idle-power` |
 | Scan | every flop in a chain, no bit lost | engine 1 chain, top 17 chains of 66,821 flops with the engines, flushed without error | `make scan-shift` on the final netlists |
 | Reset | no control output unknown after reset | passes on RTL, synthesized and final netlists of both levels | `make reset-x` |
-| Clock uncertainty, port budgets | 35 ps setup, 8 ps hold; ingress 530 ps, egress 590 ps, AXI4-Lite 1,290 ps | in the SDC; sdc, constrained and clocks checks pass at the top, and passed at the engine in its run of commit c0d0d88 (its later runs did not end the audit) | whole sign-off runs |
+| Clock uncertainty, port budgets | 35 ps setup, 8 ps hold; ingress 530 ps, egress 590 ps, AXI4-Lite 1,290 ps | in the SDC; sdc, constrained and clocks checks pass at both levels | whole sign-off runs |
 
 Figures that rest on the SRAM's timing view are estimates, because the platform gives that
 macro a typical corner only.
@@ -81,8 +82,11 @@ Closed:
 * Layout of both levels to GDS with no router violation: scan chains stitched by location
   (one in each engine, 17 at the top), clock trees with the SRAM clocks hung on the branch
   gates, routing, ECO and fill, and the engine's LEF and per-corner Liberty views.
-* The engine's whole sign-off run of commit c0d0d88: every check passes (SIGNOFF PASS).
-* Own checks, each seen failing on its bad inputs, all run by `make signoff`: reset from X at
+* The engine's whole sign-off runs of commit c0d0d88 and, on the rebuilt layout and GDS,
+  of commit 3bcd703: every check passes (SIGNOFF PASS). The top's levels check passes on
+  the second (commit 3bcd703, run alone).
+* Own checks, each seen failing on its bad inputs (the idle power check's last on commit
+  3bcd703), all run by `make signoff`: reset from X at
   both levels, SLVT share, the floorplan check, scan shift of both final netlists, idle power
   of the whole top (which now fails on any driver with loads that the parasitics leave
   unannotated or partly annotated), flat timing of the hierarchy and the IR drop summed per
@@ -98,16 +102,11 @@ Closed:
 
 Open:
 
-* The top is not signed off. Its whole run of commit 8e095fb failed levels, which needs a
-  passing run of the engine on the same GDS (`ldpc_top:levels`, a `tool:` row that follows
-  the engine's).
-* The engine's whole runs on the rebuilt layout (commits 1a1fab9 and c7beba1) passed 22
-  checks each with the passing run's figures, but in both the timing audit (sdc,
-  constrained, exceptions, clocks) had not ended after its 180 minutes, where the run of
-  commit c0d0d88 on the same sources ended it within 98. The four rows stand in
-  `signoff/pending` as `tool:` rows, to be tried again. No own check stands in for the
-  audit; the run of commit c0d0d88 is the evidence that the engine meets it. Without a
-  passing engine run on this GDS the top's levels check cannot pass.
+* The top is not signed off. Its whole run of commit 8e095fb failed only levels and two
+  stale pending rows; levels now passes in a run of its own, but a whole run of the top
+  after the engine's pass has not run. It takes about 140 minutes with the machine alone.
+* The engine's timing audit took 206 minutes in its passing run of commit 3bcd703 and 98 in
+  that of commit c0d0d88, on the same inputs; why was not found.
 * Flat timing misses setup by 0.4 ps at two endpoints in mode func at SS, from
   `g_channel[13].u_ingress.out_data[114]` into engine 13's aligner, where the top's own
   timing on the engine's Liberty view has at least 12 ps to spare. The cause is in the
@@ -115,16 +114,14 @@ Open:
   leave a view's setup and hold arcs alone, so the view drops the 5% on the engine's
   internal data and capture clock paths (about 40 ps at this pin). The views need their
   derates and the top a timing repair against them, and the two endpoints a top ECO. The
-  shift sessions were not run, and no session of the top has reached its boundary figures;
-  the boundary search was rewritten for that and is tested on a small hierarchy only
+  other sessions meet setup and hold (shift at both corners, commit 3bcd703); the boundary
+  figures of func at the fast corner are FUNCFASTREADME
   ([runs/flat_timing.rst](runs/flat_timing.rst)).
 * Two mutant survivors have no test that can catch them: mutant 97 of the engine's draw
   changes no output from any state that a reset reaches, and mutant 20 of the top's holds
   engine 3's root clock gate open, which costs only idle power. The engine testbench that
   catches the other four counts for mutants and coverage but not in a release run
   ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)).
-* The idle power check's bad inputs last ran on commit ff32e4c, before the change to its
-  loadless-driver test in bf80370; the good run is from bf80370.
 * The SRAM under load draws about 4.7 mW by its Liberty, against the 1.5 mW that the
   specification's power budget assumes; the power check passes with the Liberty figure.
 * The top's own logic is 28,850 cells synthesized against 14,000 planned. Layout takes it
