@@ -4,33 +4,62 @@ Flat timing of the whole hierarchy
 ``make flat-timing`` times the top's final netlist with the 16 engines' final netlist in one
 session for each mode and corner, the top's parasitics read once and the engine's once for
 each copy at its instance path (scripts/flat_timing.tcl). The layouts are those of commit
-6816e37, rebuilt from an empty build folder; the script is that of commit bf80370.
+6816e37, rebuilt from an empty build folder. Every session in the table ran the script on commit
+3bcd703, with the boundary search of commit 8e095fb.
 
 Sessions
 --------
 
-A session of the flat top holds about 624,000 cells besides taps and fill, and takes 29 to 36 GB. In its first
+A session of the flat top holds about 624,000 cells besides taps and fill. In its first
 form the script calculated delays with parasitics twice, before and after the SDC, and the
 first session ran out of its hour just after its setup figure. The script now reads the
 parasitics once, after the constraints, and a session may take two hours.
 
-=============  ==========  ============  ==========  ============  ================================
-Session        Setup (ns)  Setup misses  Hold (ns)   Hold misses   Ended
-=============  ==========  ============  ==========  ============  ================================
-func, slow     -0.000      2             +0.019      0             stopped in the boundary search
-func, fast     +0.262      0             +0.009      0             stopped in the boundary search
-shift, slow    not run                                             open
-shift, fast    not run                                             open
-=============  ==========  ============  ==========  ============  ================================
+===========  ==========  ======  =========  ======  ==============  =============  ===============================
+Session      Setup (ns)  Misses  Hold (ns)  Misses  Boundary setup  Boundary hold  Ended
+===========  ==========  ======  =========  ======  ==============  =============  ===============================
+func, slow   -0.000      2       +0.019     0       -0.000          +0.024         in 93 min, 27.0 GB (3bcd703)
+func, fast   +0.262      0       +0.009     0       +0.569          +0.010         in 80 min, 28.4 GB (3bcd703)
+shift, slow  +8.123      0       +0.029     0       +8.870          +0.120         in 11 min, 6.5 GB (3bcd703)
+shift, fast  +8.406      0       +0.011     0       +9.403          +0.051         in 10 min, 6.5 GB (3bcd703)
+===========  ==========  ======  =========  ======  ==============  =============  ===============================
 
-The slack figures are read from each session's setup and hold reports (the timer's five
-worst paths of each group), since both sessions were stopped before they wrote their figure
-files. Boundary figures (the worst path through an engine's pins) were not reached.
+A first session of func at the fast corner (commit bf80370) was stopped in the old boundary
+search; a second on commit 3bcd703 was stopped after 10 minutes, to let the shift sessions
+run first; the third, in the table, ended. A functional session holds 27 to 36 GB, so
+those run one at a time; a shift session holds 6.5 GB. On commit 3bcd703 the sessions ran as three calls of the flat-timing target
+with their own folders (func at the slow corner, then shift at both corners at 4 threads,
+then func at the fast corner), not as one call over all four; the target fails as long as
+any session misses.
+
+shift
+-----
+
+Shift mode holds scan_en at 1 and runs both clocks at the tester's 10 ns, in phase. Every
+driver with loads was annotated. Both corners met setup and hold with the same worst paths.
+Setup binds on the register file's read address, from ``s_axi_arvalid`` (8.1 ns to spare at
+the slow corner). Hold binds on a chain's hop from ``u_core_reset.group_reset_n[0]`` to the
+scan input of ``u_config_pipeline.copy_engine_enable[1]``, met by 29 ps at the slow corner
+and by 11 ps at the fast one. Across the engines' pins the worst setup path runs from the
+top's reset leaves to engine 14's root clock gate enable, and the worst hold path from the
+configuration pipeline to engine 2's ``u_sequencer.ing_ready``, met by 51 ps at the fast
+corner::
+
+  FIGURE flat_setup_shift_fast_ns 8.406
+  FIGURE flat_hold_shift_fast_ns 0.011
+  FIGURE flat_crossing_setup_shift_fast_ns 9.403
+  FIGURE flat_crossing_hold_shift_fast_ns 0.051
+  FIGURE flat_setup_shift_slow_ns 8.123
+  FIGURE flat_hold_shift_slow_ns 0.029
+  FIGURE flat_crossing_setup_shift_slow_ns 8.870
+  FIGURE flat_crossing_hold_shift_slow_ns 0.120
 
 func, slow
 ----------
 
-Reading the parasitics took 4 minutes and the slack step 23, at 8 threads. Every driver with loads was annotated (one driver without
+In the session of commit 3bcd703 (8 threads, 5,588 s, 27.0 GB at most), reading the
+parasitics took 4 minutes, the slack step 25 and the boundary search 60; an earlier session
+of commit bf80370 gave the same slack figures and was stopped in the old boundary search. Every driver with loads was annotated (one driver without
 load, the unused carry output ``u_frame_counters._0619_/CON``, is listed apart). Setup
 missed by less than half a picosecond at two endpoints::
 
@@ -63,20 +92,30 @@ outputs are not affected in the same way, since their clock-to-output arcs are c
 which the top derates.
 
 Hold at the slow corner was met by 19.4 ps (``egr_ready[15]`` to
-``g_channel[15].u_egress.in_ready``). The session was stopped in its last step, the search
-for the worst paths through the 12,848 block boundary pins, which had run 12 minutes and
-grown to 36 GB, so that the fast corner could run before the top's whole sign-off run; it
-therefore wrote no figure file, and the summary marks it failed.
+``g_channel[15].u_egress.in_ready``).
+
+The boundary search took the 13,787 far-side loads of the 12,848 boundary pins. Its worst
+setup crossing is the same path as the worst setup path, at -0.383 ps. Its worst hold
+crossing leaves engine 10 at ``u_egress.egr_data[86]`` for the top's
+``g_channel[10].u_egress.spare_data[86]``, met by 23.7 ps (crossing.rpt)::
+
+  FIGURE flat_crossing_setup_func_slow_ns -0.000
+  FIGURE flat_crossing_hold_func_slow_ns 0.024
 
 func, fast
 ----------
 
-Reading the parasitics took 4.5 minutes and the slack step 26. Every driver with loads was
-annotated. Setup was met by 262 ps and hold by 8.5 ps, from ``ing_data[1884]`` to
-``g_channel[14].u_ingress.spare_data[92]``; the five worst hold paths lie within 0.5 ps of it,
-between the top's stream ports and spare registers, none through an engine. The session was
-stopped in the boundary search after 25 minutes there, to free the machine for the top's
-whole sign-off run. The shift sessions were not started.
+Reading the parasitics took 5 minutes, the slack step 23 and the boundary search 48 (8
+threads, commit 3bcd703); an earlier session of commit bf80370 gave the same slack figures.
+Every driver with loads was annotated. Setup was met by 262 ps and hold by 8.5 ps, from
+``ing_data[1884]`` to ``g_channel[14].u_ingress.spare_data[92]``; the five worst hold paths
+lie within 0.5 ps of it, between the top's stream ports and spare registers, none through
+an engine. Through the engines' pins, setup is met by 569 ps (``g_channel[1].u_egress.in_ready``
+into engine 1's address clock gate) and hold by 9.5 ps, from engine 10's
+``u_egress.egr_status[6]`` to the top's ``g_channel[10].u_egress.spare_data[135]``::
+
+  FIGURE flat_crossing_setup_func_fast_ns 0.569
+  FIGURE flat_crossing_hold_func_fast_ns 0.010
 
 Boundary figures
 ----------------
@@ -92,11 +131,13 @@ the answer by hand (tests/cases/flat_boundary: a two-flop block between two flop
 parent) and passes when it finds the worst setup crossing into the block and the worst hold
 crossing out of it; it runs in CI and in ``make flat-timing-fails``. With three buffers
 added behind the block's output, which makes those two crossings trade places, it failed
-(``flat-timing-boundary: not the crossings known by hand``), as it must. No flat session of
-the top has run with this form yet. A weakness found by reasoning: the ranking uses pin
+(``flat-timing-boundary: not the crossings known by hand``), as it must. The top's sessions of
+commit 3bcd703 ran this form. A weakness found by reasoning: the ranking uses pin
 slack, which the timer need not credit with the same clock reconvergence pessimism as a
 path; a crossing whose pin slack lies outside the ten worst but whose path slack is worse
-would be missed. Whether the two differ here was not measured.
+would be missed. Whether the two differ here was not measured. On the top (func, slow), the
+setup crossing that the search found is the session's worst setup path, so for setup there
+it missed nothing; the search took an hour of the session's 93 minutes.
 
 What follows
 ------------
@@ -110,4 +151,5 @@ What follows
 - The two setup misses need a top ECO on the routed database (a stronger driver at the
   engine's ingress pin of channel 13, in place of the INVx1 ``g_channel[13].u_ingress._0645_``
   and its slew buffer, or the ingress register's clock earlier).
-- Sessions that did not run stand in the table as not run; they are open.
+- The hold margin through the engines' pins at the fast corner is 9.5 ps, in views written
+  without derates; the view fix above has to keep it.

@@ -45,7 +45,7 @@ row says otherwise.
 |---|---|---|---|
 | Core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | engine: setup +0.056 ns, hold +0.011 ns; top: setup +0.012 ns, hold +0.003 ns | whole sign-off runs, [runs/signoff_whole.rst](runs/signoff_whole.rst) |
 | AXI4-Lite clock | 425 MHz | axi_clk setup +0.304 ns at SS, hold +0.009 ns at FF, in the top's whole run | [runs/signoff_whole.rst](runs/signoff_whole.rst) |
-| Flat timing | both levels with their parasitics, both modes, both corners | func at SS: setup -0.000 ns (-0.4 ps at 2 endpoints, ingress to engine 13's aligner, caused by views without derates), hold +0.019 ns, through the engines' pins -0.000 and +0.024 ns; shift at SS: setup +8.123 ns, hold +0.029 ns; shift at FF: setup +8.406 ns, hold +0.011 ns (commit 3bcd703); func at FF: setup +0.262 ns, hold +0.009 ns (commit bf80370) | `make flat-timing`, [runs/flat_timing.rst](runs/flat_timing.rst) |
+| Flat timing | both levels with their parasitics, both modes, both corners | func at SS: setup -0.000 ns (-0.4 ps at 2 endpoints, ingress to engine 13's aligner, caused by views without derates), hold +0.019 ns; func at FF: setup +0.262 ns, hold +0.009 ns, through the engines' pins +0.010 ns; shift at SS: setup +8.123 ns, hold +0.029 ns; shift at FF: setup +8.406 ns, hold +0.011 ns (all commit 3bcd703) | `make flat-timing`, [runs/flat_timing.rst](runs/flat_timing.rst) |
 | Placed timing | setup slack at SS after placement of at least -0.059 ns (5% of the period) | engine +0.112 ns; top +0.089 ns | [runs/ldpc_engine_place.rst](runs/ldpc_engine_place.rst), [runs/ldpc_top_route.rst](runs/ldpc_top_route.rst) |
 | Throughput | at most 288 cycles per three-iteration frame | 288 (`FIGURE frame_cycles`) | testbench `+test=workload` |
 | Results | bit-exact to the reference model | every run passes | bench check of the whole runs |
@@ -114,9 +114,8 @@ Open:
   leave a view's setup and hold arcs alone, so the view drops the 5% on the engine's
   internal data and capture clock paths (about 40 ps at this pin). The views need their
   derates and the top a timing repair against them, and the two endpoints a top ECO. The
-  other sessions meet setup and hold (shift at both corners, commit 3bcd703); the boundary
-  figures of func at the fast corner are FUNCFASTREADME
-  ([runs/flat_timing.rst](runs/flat_timing.rst)).
+  other three sessions meet setup and hold, and every session now has its figures through
+  the engines' pins (commit 3bcd703, [runs/flat_timing.rst](runs/flat_timing.rst)).
 * Two mutant survivors have no test that can catch them: mutant 97 of the engine's draw
   changes no output from any state that a reset reaches, and mutant 20 of the top's holds
   engine 3's root clock gate open, which costs only idle power. The engine testbench that
