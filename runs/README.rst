@@ -22,10 +22,11 @@ ldpc_top_route      top     GDS                     +0.021     0        +0.005  
 
 Areas are standard-cell area without taps, fill and macros. Synthesis slack is timing with
 ideal clocks and no wires. The top's figures are the flow's own, after its ECO, in a rebuild of commit
-6816e37 from an empty build folder. The whole sign-off runs of both levels, and the engine's SIGNOFF PASS (commits c0d0d88 and,
-on the rebuilt layout, 3bcd703), are in signoff_whole.rst; runs/signoff.csv holds the figures that the sign-off command's --record
-option wrote, the engine's from its passing run of commit c0d0d88 and the top's from its
-whole run of commit 8e095fb.
+6816e37 from an empty build folder. The whole sign-off runs of both levels, the engine's SIGNOFF PASS (commits c0d0d88 and,
+on the rebuilt layout, 3bcd703) and the top's (commit 2ae0544, on the layout with that
+commit's ECO), are in signoff_whole.rst; runs/signoff.csv holds the figures that the sign-off
+command's --record option wrote, the engine's from its passing run of commit c0d0d88 and the
+top's from its passing run of commit 2ae0544.
 
 Flat timing of the whole hierarchy, the own check beside the sign-off command, is in
 flat_timing.rst.

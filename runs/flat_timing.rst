@@ -4,8 +4,9 @@ Flat timing of the whole hierarchy
 ``make flat-timing`` times the top's final netlist with the 16 engines' final netlist in one
 session for each mode and corner, the top's parasitics read once and the engine's once for
 each copy at its instance path (scripts/flat_timing.tcl). The layouts are those of commit
-6816e37, rebuilt from an empty build folder. Every session in the table ran the script on commit
-3bcd703, with the boundary search of commit 8e095fb.
+6816e37, rebuilt from an empty build folder; from commit 2ae0544 the top's ECO stage also
+gives one inverter the SLVT cell of its footprint (section "ECO of commit 2ae0544" below),
+and the final netlist of the top differs from the earlier one by that cell alone.
 
 Sessions
 --------
@@ -15,14 +16,21 @@ form the script calculated delays with parasitics twice, before and after the SD
 first session ran out of its hour just after its setup figure. The script now reads the
 parasitics once, after the constraints, and a session may take two hours.
 
-===========  ==========  ======  =========  ======  ==============  =============  ===============================
+===========  ==========  ======  =========  ======  ==============  =============  ==============================
 Session      Setup (ns)  Misses  Hold (ns)  Misses  Boundary setup  Boundary hold  Ended
-===========  ==========  ======  =========  ======  ==============  =============  ===============================
-func, slow   -0.000      2       +0.019     0       -0.000          +0.024         in 93 min, 27.0 GB (3bcd703)
+===========  ==========  ======  =========  ======  ==============  =============  ==============================
+func, slow   +0.012      0       +0.019     0       +0.012          +0.024         in 95 min, 27.0 GB (2ae0544)
 func, fast   +0.262      0       +0.009     0       +0.569          +0.010         in 80 min, 28.4 GB (3bcd703)
-shift, slow  +8.123      0       +0.029     0       +8.870          +0.120         in 11 min, 6.5 GB (3bcd703)
-shift, fast  +8.406      0       +0.011     0       +9.403          +0.051         in 10 min, 6.5 GB (3bcd703)
-===========  ==========  ======  =========  ======  ==============  =============  ===============================
+shift, slow  +8.123      0       +0.029     0       +8.870          +0.120         in 12 min, 6.5 GB (2ae0544)
+shift, fast  +8.406      0       +0.011     0       +9.403          +0.051         in 10 min, 6.5 GB (2ae0544)
+===========  ==========  ======  =========  ======  ==============  =============  ==============================
+
+The sessions of commit 2ae0544 ran on the top's layout with the ECO; the session of func at
+the fast corner ran on commit 3bcd703, on the layout before it, and was not run again (see
+"ECO of commit 2ae0544" for what the ECO changes at that corner). The shift sessions gave the
+same figures on both layouts. Before the ECO (commit 3bcd703), func at the slow corner missed
+setup by 0.383 ps at 2 endpoints (-0.000 ns), with hold at +0.019 ns and the boundary figures
+-0.000 ns and +0.024 ns, in 93 minutes at 27.0 GB.
 
 A first session of func at the fast corner (commit bf80370) was stopped in the old boundary
 search; a second on commit 3bcd703 was stopped after 10 minutes, to let the shift sessions
@@ -30,7 +38,12 @@ run first; the third, in the table, ended. A functional session holds 27 to 36 G
 those run one at a time; a shift session holds 6.5 GB. On commit 3bcd703 the sessions ran as three calls of the flat-timing target
 with their own folders (func at the slow corner, then shift at both corners at 4 threads,
 then func at the fast corner), not as one call over all four; the target fails as long as
-any session misses.
+any session misses. On commit 2ae0544 they ran as two calls (shift at both corners at 4
+threads, then func at the slow corner at 8), beside the top's whole sign-off run. A first
+session of func at the slow corner, started beside that run's first checks, was ended by the
+machine's out-of-memory killer after 20 minutes (it had been set to go first), with 47.5 GB in
+use; the top's run holds up to about 24 GB in its first half hour and 13 to 18 GB after it.
+The session in the table started 93 minutes into the top's run.
 
 shift
 -----
@@ -54,8 +67,8 @@ corner::
   FIGURE flat_crossing_setup_shift_slow_ns 8.870
   FIGURE flat_crossing_hold_shift_slow_ns 0.120
 
-func, slow
-----------
+func, slow, before the ECO
+--------------------------
 
 In the session of commit 3bcd703 (8 threads, 5,588 s, 27.0 GB at most), reading the
 parasitics took 4 minutes, the slack step 25 and the boundary search 60; an earlier session
@@ -102,6 +115,48 @@ crossing leaves engine 10 at ``u_egress.egr_data[86]`` for the top's
   FIGURE flat_crossing_setup_func_slow_ns -0.000
   FIGURE flat_crossing_hold_func_slow_ns 0.024
 
+ECO of commit 2ae0544
+---------------------
+
+Both misses above run through one pin, ``ing_data[114]`` of engine 13, which the top drives
+from ``g_channel[13].u_ingress._0645_``, an RVT INVx1. The top's ECO stage
+(flow/ldpc_top/eco.tcl, "Drivers of engine inputs that flat timing finds short") now gives the
+top's driver of each pin on its list the SLVT cell of the same size and footprint; the list
+holds that one pin. Nothing moves, the stage reroutes its touched nets as before (59 against
+57) with no router violation, and the final netlist differs by that cell alone (SLVT cells
+3,636 of 76,331, against 3,635). The stage prints the pin's slack as the views give it::
+
+  eco: g_channel\[13\].u_ingress._0645_ INVx1_ASAP7_75t_R -> INVx1_ASAP7_75t_SL, driving
+  g_channel[13].u_engine/ing_data[114]: setup 55.477 ps, hold 132.009 ps; then setup 68.373 ps,
+  hold 128.235 ps
+
+In the session of func at the slow corner on commit 2ae0544 the inverter takes 18.3 ps in
+place of 29.5, and the engine's hold buffer behind it 46.6 in place of 48.2, so both paths
+gain 13.9 ps: ``aligned[389]`` is met by 13.5 ps and ``aligned[415]`` by 13.8 ps. The worst
+setup path is now ``g_channel[7].u_egress.in_ready`` into engine 7's address clock gate, met by
+12.0 ps; hold is unchanged at 19.4 ps (``egr_ready[15]``)::
+
+  FIGURE flat_setup_func_slow_ns 0.012
+  FIGURE flat_setup_failing_func_slow 0
+  FIGURE flat_hold_func_slow_ns 0.019
+  FIGURE flat_hold_failing_func_slow 0
+
+The boundary search (13,787 far-side loads, as before) found the same setup path as the
+worst crossing, at +12.0 ps, and the same worst hold crossing as before the ECO, engine 10's
+``u_egress.egr_data[86]`` to ``g_channel[10].u_egress.spare_data[86]``, at +23.7 ps. The session
+took 5,708 s at 8 threads (slack step from 565 s to 2,289 s, boundary search after it), the
+top's whole run beside it for all but its last 3 minutes::
+
+  FIGURE flat_crossing_setup_func_slow_ns 0.012
+  FIGURE flat_crossing_hold_func_slow_ns 0.024
+  flat-timing: every session met setup and hold
+
+At the fast corner the swap makes the paths through this one pin faster, which takes from
+their hold slack; the views give that pin 128.2 ps of hold after the swap (worst over both
+corners), and the worst hold through any engine pin at the fast corner, 9.5 ps, lies at
+engine 10's outputs, away from it. The fast session was not run on the new layout, so its
+figures in the table are those of the layout before the ECO.
+
 func, fast
 ----------
 
@@ -147,9 +202,8 @@ What follows
   arcs carry the 5% and the output arcs are not derated twice. The top's timing must then be
   repaired against the new views (a new ECO of the top and a new whole run). Until then the
   top's sign-off slack at the engine's inputs is optimistic by up to about 5% of the
-  engine's internal path, and flat timing is the figure that counts there.
-- The two setup misses need a top ECO on the routed database (a stronger driver at the
-  engine's ingress pin of channel 13, in place of the INVx1 ``g_channel[13].u_ingress._0645_``
-  and its slew buffer, or the ingress register's clock earlier).
+  engine's internal path, and flat timing is the figure that counts there; the ECO of commit
+  2ae0544 mends the one pin where flat timing missed, not the cause.
+- The session of func at the fast corner is to be run again on the layout with the ECO.
 - The hold margin through the engines' pins at the fast corner is 9.5 ps, in views written
   without derates; the view fix above has to keep it.

@@ -28,7 +28,7 @@ ldpc_top,excepted_endpoints,0
 ldpc_top,exceptions,2
 ldpc_top,hold_slack_ns,0.002451
 ldpc_top,period_ns,1.176
-ldpc_top,power_mw,416.437
+ldpc_top,power_mw,553.333
 ldpc_top,setup_slack_ns,0.011718
 ldpc_top,synth_cells,28850
 ldpc_top,timed_endpoints,82054

@@ -194,7 +194,8 @@ The engine's share in ``make ir-sum`` is from its whole run of commit c7beba1 (0
 Not run or not judged
 ---------------------
 
-- No whole run of the top has passed, so the top is not signed off.
+- The top's passing run (commit 2ae0544) is its only whole run on the layout with the ECO
+  of that commit; its fifth run ran on the layout before it.
 - The second run's power and ir come from a separate run of those two checks on the same
   layout, not from the whole run; the fifth run's come from the whole run itself.
 - The top's timing rests on the engine's Liberty views and on the SRAM's typical-only view;
@@ -212,6 +213,36 @@ check alone (``--only levels``, its own output folder) passed::
   PASS  levels       1 of 1 items passed, 58 s
   SIGNOFF PARTIAL ldpc_top (not signed off): 1 passed; not run: ...
 
-So the levels row is gone, and the pending list is empty. The top's layout and GDS are
-those of its fifth whole run, whose every other check passed; a whole run of the top on
-this state, which is what signs it off, has not run yet.
+So the levels row is gone, and the pending list is empty. The top's layout and GDS were
+those of its fifth whole run, whose every other check passed.
+
+Sixth whole run: the top signed off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 2ae0544 adds one cell swap to the top's ECO stage: the inverter that drives engine
+13's ingress pin ``ing_data[114]`` takes the SLVT cell of its footprint, since flat timing of
+the hierarchy missed setup by 0.4 ps through that pin (flat_timing.rst, "ECO of commit
+2ae0544"). The top was rebuilt from its ECO stage on (ECO, finish, GDS; no router
+violation), and its sixth whole run (commit 2ae0544, 6 cores, ``--record``, 185 minutes)
+ended::
+
+  PASS  levels       1 of 1 items passed, 0 s
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  figures: ... power_mw=553.33 period_ns=1.176 setup_slack_ns=0.011718 hold_slack_ns=0.002451
+  SIGNOFF PASS ldpc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top is signed off on this layout and GDS. Every figure equals the fifth run's but power:
+the power check now counts each engine with the 8.556 mW of the engine's own passing run
+(``each ldpc_engine counts with the 8.556 mW of its own run``); in the fifth run, with no
+passing engine run on its GDS, the engines counted only with what their Liberty views
+state, which is no power; 416.44 mW plus 16 times 8.556 mW gives the
+553.33 mW that ``--record`` wrote to runs/signoff.csv. The static drop is 0.93% on VDD (6.49
+mV) and 1.00% on VSS (7.00 mV), both at ``g_channel[6]``'s SRAMs. The timing audit's checks (sdc,
+constrained, exceptions, clocks) passed at 10,511 s into the run, against 7,842 s in the fifth
+run.
+
+For its first 20 minutes a flat timing session ran beside it, until the machine's
+out-of-memory killer ended that session at 47.5 GB in use; from 20 to 42 minutes the two
+shift sessions of flat timing (6.5 GB, 4 threads) ran beside it, and from 93 minutes to its
+end the functional session at the slow corner (27 GB, 8 threads). The run held up to about
+24 GB in its first half hour and 13 to 18 GB after it.

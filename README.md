@@ -19,14 +19,13 @@ registers in [doc/interface.rst](doc/interface.rst), chip integration in
 
 ## Status
 
-The engine is **signed off**; the top is **not signed off yet**. Both levels have been
-taken to GDS and judged by whole sign-off runs. The engine passed a whole run on its
-current layout and GDS (SIGNOFF PASS, commit 3bcd703, with four hours a tool for its timing
-audit). The top's whole run of commit 8e095fb passed 27 checks and failed levels, which
-needed that engine run, and two pending rows that nothing failed under any more. With the
-engine's pass, the top's levels check passes in a run of its own (commit 3bcd703), and
-`signoff/pending` is empty; a whole run of the top on this state has not run yet. Flat
-timing misses setup by 0.4 ps at two endpoints. The runs are in
+Both levels are **signed off**. Both have been taken to GDS and judged by whole sign-off
+runs. The engine passed a whole run on its current layout and GDS (SIGNOFF PASS, commit
+3bcd703, with four hours a tool for its timing audit). The top passed a whole run on its
+current layout and GDS (SIGNOFF PASS, commit 2ae0544, 29 checks), after an ECO of that commit
+that gives the driver of one engine input an SLVT inverter. `signoff/pending` is empty. Flat
+timing of the whole hierarchy meets setup and hold in the three sessions run on that layout;
+the fourth (func at FF) ran on the layout before the ECO. The runs are in
 [runs/signoff_whole.rst](runs/signoff_whole.rst), flat timing in
 [runs/flat_timing.rst](runs/flat_timing.rst).
 
@@ -36,28 +35,29 @@ structure findings are unused write-data bits and constant response bits, listed
 their reasons in its configuration). From here an RTL change needs a reason from a report,
 a review or a failing test, recorded in `runs/`.
 
-Targets against measured results. The layouts are those of commit `6816e37` (no layout
-input has changed since), rebuilt from an empty build folder. The whole sign-off runs named
-ran on commit `3bcd703` (engine) and `8e095fb` (top), the own checks on `bf80370`, unless the
-row says otherwise.
+Targets against measured results. The layouts are those of commit `6816e37`, rebuilt from
+an empty build folder, and for the top the ECO of commit `2ae0544` on it (one cell swapped;
+the final netlist differs by that cell alone). The whole sign-off runs named ran on commit
+`3bcd703` (engine) and `2ae0544` (top), the own checks on `bf80370`, on the layout before the
+ECO, unless the row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | engine: setup +0.056 ns, hold +0.011 ns; top: setup +0.012 ns, hold +0.003 ns | whole sign-off runs, [runs/signoff_whole.rst](runs/signoff_whole.rst) |
 | AXI4-Lite clock | 425 MHz | axi_clk setup +0.304 ns at SS, hold +0.009 ns at FF, in the top's whole run | [runs/signoff_whole.rst](runs/signoff_whole.rst) |
-| Flat timing | both levels with their parasitics, both modes, both corners | func at SS: setup -0.000 ns (-0.4 ps at 2 endpoints, ingress to engine 13's aligner, caused by views without derates), hold +0.019 ns; func at FF: setup +0.262 ns, hold +0.009 ns, through the engines' pins +0.010 ns; shift at SS: setup +8.123 ns, hold +0.029 ns; shift at FF: setup +8.406 ns, hold +0.011 ns (all commit 3bcd703) | `make flat-timing`, [runs/flat_timing.rst](runs/flat_timing.rst) |
+| Flat timing | both levels with their parasitics, both modes, both corners | func at SS: setup +0.012 ns, hold +0.019 ns, through the engines' pins +0.012 ns and +0.024 ns; shift at SS: setup +8.123 ns, hold +0.029 ns; shift at FF: setup +8.406 ns, hold +0.011 ns (commit 2ae0544); func at FF: setup +0.262 ns, hold +0.009 ns, through the engines' pins +0.010 ns (commit 3bcd703, layout before the ECO) | `make flat-timing`, [runs/flat_timing.rst](runs/flat_timing.rst) |
 | Placed timing | setup slack at SS after placement of at least -0.059 ns (5% of the period) | engine +0.112 ns; top +0.089 ns | [runs/ldpc_engine_place.rst](runs/ldpc_engine_place.rst), [runs/ldpc_top_route.rst](runs/ldpc_top_route.rst) |
 | Throughput | at most 288 cycles per three-iteration frame | 288 (`FIGURE frame_cycles`) | testbench `+test=workload` |
 | Results | bit-exact to the reference model | every run passes | bench check of the whole runs |
 | Coverage | 90% of lines and branches | engine 100% and 100%, top 100% and 100% | coverage check, whole runs and CI |
 | Engine size | 26,000 cells (ceiling 52,000) | 29,617 cells, 3,444 flops | [runs/synth_first.rst](runs/synth_first.rst) |
 | Top's own size | 14,000 cells (ceiling 28,000) | 28,930 cells synthesized; 76,331 placed and routed, most of the rest hold buffers | [runs/synth_first.rst](runs/synth_first.rst), [runs/ldpc_top_route.rst](runs/ldpc_top_route.rst) |
-| SLVT share | at most 35% at each level | engine 0.4% (135 of 34,223), top 4.8% (3,635 of 76,331), final netlists | `make slvt` |
+| SLVT share | at most 35% at each level | engine 0.4% (135 of 34,223), top 4.8% (3,636 of 76,331, commit 2ae0544), final netlists | `make slvt` |
 | Engine utilization | 52% | 50.2% placed, 53.8% routed | [runs/ldpc_engine_route.rst](runs/ldpc_engine_route.rst) |
 | Channels between engines | at most 12 um | 11.664 um | `make floorplan-check` |
 | Outline | about 2:1 | 667.44 x 332.64 um (2.01:1) | [runs/ldpc_top_route.rst](runs/ldpc_top_route.rst) |
 | Routing layers | engine M1 to M6, top M1 to M7, M8 and M9 power | engine to M6 and top to M7, both with no router violation | [runs/ldpc_top_route.rst](runs/ldpc_top_route.rst) |
-| Static IR drop | 3% per rail (engine 1%, top 2%) | top 0.93% on VDD and 1.00% on VSS; engine 0.17% and 0.24%; both levels together 1.10% and 1.23% | ir check of the whole runs, `make ir-sum` |
+| Static IR drop | 3% per rail (engine 1%, top 2%) | top 0.93% on VDD and 1.00% on VSS; engine 0.17% and 0.24%; both levels together 1.10% and 1.23% (commit 8e095fb's run; the top's passing run gives the same 0.93% and 1.00%) | ir check of the whole runs, `make ir-sum` |
 | Idle power | at most 15% of full load | 4.69% for the whole top (21.2 mW idle, 452.7 mW full load: engines, the top's own cells and the 64 SRAMs) | `make idle-power` |
 | Scan | every flop in a chain, no bit lost | engine 1 chain, top 17 chains of 66,821 flops with the engines, flushed without error | `make scan-shift` on the final netlists |
 | Reset | no control output unknown after reset | passes on RTL, synthesized and final netlists of both levels | `make reset-x` |
@@ -83,8 +83,13 @@ Closed:
   (one in each engine, 17 at the top), clock trees with the SRAM clocks hung on the branch
   gates, routing, ECO and fill, and the engine's LEF and per-corner Liberty views.
 * The engine's whole sign-off runs of commit c0d0d88 and, on the rebuilt layout and GDS,
-  of commit 3bcd703: every check passes (SIGNOFF PASS). The top's levels check passes on
-  the second (commit 3bcd703, run alone).
+  of commit 3bcd703: every check passes (SIGNOFF PASS).
+* The top's whole sign-off run of commit 2ae0544, on its layout with that commit's ECO:
+  every check passes (SIGNOFF PASS, 29 checks, levels among them), and its figures stand in
+  `runs/signoff.csv`.
+* Flat timing's setup miss of 0.4 ps at two endpoints (func at SS, through engine 13's
+  `ing_data[114]`) is mended by the top's ECO of commit 2ae0544; that session now meets setup
+  by 12.0 ps.
 * Own checks, each seen failing on its bad inputs (the idle power check's last on commit
   3bcd703), all run by `make signoff`: reset from X at
   both levels, SLVT share, the floorplan check, scan shift of both final netlists, idle power
@@ -94,28 +99,25 @@ Closed:
 * The top's power grid over the SRAM band: M8 and M9 at 10.8 um and wide M5 straps over each
   SRAM (commit 6816e37). The sign-off command reads 0.93% and 1.00% of static drop on it,
   against 2.46% and 2.42% before (`make ir-band-model` had modelled 0.67%).
-* The top's whole run of commit 8e095fb: 27 checks pass, the timing audit, drc, lvs, power
-  and gatesim among them, the static drop is within its share, and its figures stand in
-  `runs/signoff.csv`.
 * Four of the six mutant survivors of the whole runs are caught by an engine testbench at
   the engine's own ports ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)).
 
 Open:
 
-* The top is not signed off. Its whole run of commit 8e095fb failed only levels and two
-  stale pending rows; levels now passes in a run of its own, but a whole run of the top
-  after the engine's pass has not run. It takes about 140 minutes with the machine alone.
+* Flat timing at FF in mode func has not run on the layout with the ECO of commit 2ae0544;
+  its figures (setup +0.262 ns, hold +0.009 ns, +0.010 ns through the engines' pins) are
+  from the layout before it. The swap makes the paths through the one pin faster; the views
+  give that pin 128 ps of hold after it.
+* The cause of flat timing's miss stays: the engine's views are written without derates,
+  and the top's cell and net derates leave a view's setup and hold arcs alone, so the view
+  drops the 5% on the engine's internal data and capture clock paths (about 40 ps at the
+  pin that missed). The top's sign-off slack at the engine's inputs is optimistic by that
+  much, and flat timing is the figure that counts there. The cure is views with their
+  derates and a top timing repair against them ([runs/flat_timing.rst](runs/flat_timing.rst)).
 * The engine's timing audit took 206 minutes in its passing run of commit 3bcd703 and 98 in
   that of commit c0d0d88, on the same inputs; why was not found.
-* Flat timing misses setup by 0.4 ps at two endpoints in mode func at SS, from
-  `g_channel[13].u_ingress.out_data[114]` into engine 13's aligner, where the top's own
-  timing on the engine's Liberty view has at least 12 ps to spare. The cause is in the
-  engine's views: they are written without derates, and the top's cell and net derates
-  leave a view's setup and hold arcs alone, so the view drops the 5% on the engine's
-  internal data and capture clock paths (about 40 ps at this pin). The views need their
-  derates and the top a timing repair against them, and the two endpoints a top ECO. The
-  other three sessions meet setup and hold, and every session now has its figures through
-  the engines' pins (commit 3bcd703, [runs/flat_timing.rst](runs/flat_timing.rst)).
+* The own checks reset-x, scan-shift and idle-power last ran on the top's layout before the
+  ECO of commit 2ae0544 (the final netlist differs by one inverter's threshold flavor).
 * Two mutant survivors have no test that can catch them: mutant 97 of the engine's draw
   changes no output from any state that a reset reaches, and mutant 20 of the top's holds
   engine 3's root clock gate open, which costs only idle power. The engine testbench that
