@@ -20,15 +20,15 @@ parasitics once, after the constraints, and a session may take two hours.
 Session      Setup (ns)  Misses  Hold (ns)  Misses  Boundary setup  Boundary hold  Ended
 ===========  ==========  ======  =========  ======  ==============  =============  ==============================
 func, slow   +0.012      0       +0.019     0       +0.012          +0.024         in 95 min, 27.0 GB (2ae0544)
-func, fast   +0.262      0       +0.009     0       +0.569          +0.010         in 80 min, 28.4 GB (3bcd703)
+func, fast   +0.262      0       +0.009     0       +0.569          +0.010         in 79 min, 28.4 GB (2ae0544)
 shift, slow  +8.123      0       +0.029     0       +8.870          +0.120         in 12 min, 6.5 GB (2ae0544)
 shift, fast  +8.406      0       +0.011     0       +9.403          +0.051         in 10 min, 6.5 GB (2ae0544)
 ===========  ==========  ======  =========  ======  ==============  =============  ==============================
 
-The sessions of commit 2ae0544 ran on the top's layout with the ECO; the session of func at
-the fast corner ran on commit 3bcd703, on the layout before it, and was not run again (see
-"ECO of commit 2ae0544" for what the ECO changes at that corner). The shift sessions gave the
-same figures on both layouts. Before the ECO (commit 3bcd703), func at the slow corner missed
+Every session in the table ran on commit 2ae0544, on the top's layout with the ECO (func at
+the fast corner alone, at 12 threads). Func at the fast corner and both shift sessions gave
+the same figures and worst paths as on the layout before it (commit 3bcd703; func at the
+fast corner then took 80 minutes at 8 threads). Before the ECO (commit 3bcd703), func at the slow corner missed
 setup by 0.383 ps at 2 endpoints (-0.000 ns), with hold at +0.019 ns and the boundary figures
 -0.000 ns and +0.024 ns, in 93 minutes at 27.0 GB.
 
@@ -154,8 +154,9 @@ top's whole run beside it for all but its last 3 minutes::
 At the fast corner the swap makes the paths through this one pin faster, which takes from
 their hold slack; the views give that pin 128.2 ps of hold after the swap (worst over both
 corners), and the worst hold through any engine pin at the fast corner, 9.5 ps, lies at
-engine 10's outputs, away from it. The fast session was not run on the new layout, so its
-figures in the table are those of the layout before the ECO.
+engine 10's outputs, away from it. The fast session on the new layout (commit 2ae0544)
+gave the same figures and worst paths as before: setup +262.0 ps, hold +8.5 ps, through the
+engines' pins +569 ps and +9.5 ps.
 
 func, fast
 ----------
@@ -204,6 +205,5 @@ What follows
   top's sign-off slack at the engine's inputs is optimistic by up to about 5% of the
   engine's internal path, and flat timing is the figure that counts there; the ECO of commit
   2ae0544 mends the one pin where flat timing missed, not the cause.
-- The session of func at the fast corner is to be run again on the layout with the ECO.
 - The hold margin through the engines' pins at the fast corner is 9.5 ps, in views written
   without derates; the view fix above has to keep it.
