@@ -75,44 +75,6 @@ if {[worst_hold_both_modes] < 0} {
   repair_hold_both_modes $hold_margin $hold_buffer_percent
 }
 
-# Drivers of engine inputs that flat timing finds short
-# The engine's views are written without derates, and the top's derates leave the views'
-# setup arcs alone, so at an ingress pin the top keeps up to about 40 ps that flat timing of
-# the whole hierarchy does not (Flat timing of the whole hierarchy, func, slow). Flat timing of
-# the layouts of commit 6816e37 missed setup by 0.383 ps and 0.081 ps at engine 13's
-# aligner, both paths through the pin below, where the top's data take 235 ps from the clock
-# to the pin. The top's driver of each listed pin takes the SLVT cell of its own size and
-# footprint, which is faster and leaves the wires as they are. Each pin's worst setup and hold
-# slack over both corners, as the views give them, are printed before and after; the stage
-# fails if a pin or its driver is missing.
-set flat_short_pins {{g_channel[13].u_engine} {ing_data[114]}}
-set db [ord::get_db]
-foreach {engine pin_name} $flat_short_pins {
-  set inst [$block findInst $engine]
-  if {$inst eq "NULL"} { fail "eco: no instance $engine" }
-  set iterm [$inst findITerm $pin_name]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { fail "eco: no net on $engine/$pin_name" }
-  set driver ""
-  foreach other [[$iterm getNet] getITerms] {
-    if {[$other isOutputSignal]} { set driver [$other getInst] }
-  }
-  if {$driver eq ""} { fail "eco: no driver of $engine/$pin_name" }
-  set pin [get_pins "[string map {[ \\[ ] \\]} $engine]/$pin_name"]
-  set before [format "setup %.3f ps, hold %.3f ps" \
-    [get_property $pin slack_max] [get_property $pin slack_min]]
-  set old_master [[$driver getMaster] getName]
-  if {![regsub {_ASAP7_75t_(R|L)$} $old_master {_ASAP7_75t_SL} new_master]} {
-    puts "eco: $engine/$pin_name is driven by [$driver getName] ($old_master), left as it is"
-    continue
-  }
-  set master [$db findMaster $new_master]
-  if {$master eq "NULL"} { fail "eco: no cell $new_master" }
-  $driver swapMaster $master
-  set after [format "setup %.3f ps, hold %.3f ps" \
-    [get_property $pin slack_max] [get_property $pin slack_min]]
-  puts "eco: [$driver getName] $old_master -> $new_master, driving $engine/$pin_name: $before; then $after"
-}
-
 set locked {}
 dict for {name place} $places {
   set inst [$block findInst $name]

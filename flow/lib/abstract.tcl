@@ -32,8 +32,8 @@ if {$view eq "lef"} {
   read_constraints_with_tree $::env(SDC_FILES)
   unset_case_analysis [get_ports scan_en]
 
-  # The parent derates the model's arcs by its own SDC, so the block's derates stay out.
-  unset_timing_derate
+  # The block's own 5% derates stay in, so that the setup and hold arcs at the inputs carry
+  # them as the block's sign-off does. The parent's derates leave timing checks alone.
   read_spef $::env(DESIGN_SPEF)
   write_timing_model -library_name ${design}_$corner_tag($view) $views_dir/${design}_$corner_tag($view).lib
 }
