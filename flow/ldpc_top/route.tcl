@@ -27,6 +27,11 @@ if {$step eq "global"} {
   repair_design
   repair_timing -setup -setup_margin 0
   repair_hold_both_modes $hold_margin $hold_buffer_percent
+
+  # Hold buffers load the nets of setup paths (with the engines' derated views, about 15,000
+  # went in here and took egr_ready's path into the egress head gates from +12.7 to -28.7 ps),
+  # so setup is repaired again on the same routes.
+  repair_timing -setup -setup_margin 0
   detailed_placement
   check_placement
   global_route -end_incremental -congestion_report_file $report_dir/4_1_global_route.congestion.rpt
