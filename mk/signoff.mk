@@ -1,4 +1,4 @@
-# Sign-off runs of both levels, engine first
+# Sign-off runs of both levels, and the release run
 
 SIGNOFF_OUT := $(BUILD)/signoff
 # Mutants repeat the testbench for every draw, so sign-off runs take eight cores.
@@ -27,18 +27,154 @@ early:
 	signoff run signoff/ldpc_engine.toml -j $(THREADS) --early $(ENGINE_PLACED_DEF) --out $(SIGNOFF_OUT)/ldpc_engine.early
 	signoff run signoff/ldpc_top.toml -j $(THREADS) --early $(TOP_SYNTH)/ldpc_top.v --out $(SIGNOFF_OUT)/ldpc_top.early
 
-# The whole command on both levels, then the own checks
-# Every level is built from its netlist to GDS first. Each run and check goes ahead when
-# another fails, and the target fails at the end with the list of those that failed.
-OWN_SIGNOFF_CHECKS := reset-x reset-x-fails slvt slvt-fails floorplan-check floorplan-check-fails \
-  scan-shift scan-shift-fails idle-power idle-power-fails flat-timing flat-timing-fails ir-sum ir-sum-fails
+# ---- Release run ----
+# Both levels from RTL to GDS, the whole sign-off command on each, and every own check, on
+# 15 cores and 47 GB. The work runs in three lanes:
+#
+#   build    engine build, then the top's build
+#   runs     engine whole run (beside the top's build), then the top's whole run, then ir-sum
+#   checks   the own checks, one at a time
+#
+# The top's whole run waits for the engine's, because its levels check needs that run's
+# PASS on the same GDS and its power counts each engine with that run's power. The top's
+# synthesis reads the engine's slow view only if the view is there when make starts, so the
+# top is built by a make of its own after the engine's views.
+#
+# Memory binds the plan more than cores do. Measured peaks: a whole run about 24 GB while it
+# builds its simulation benches (its first half hour), the top's whole run 13 to 18 GB after
+# that, a functional flat-timing session 28 GB, a shift session 6.5 GB, a simulator check 11
+# to 15 GB. A functional session beside the top's benches ran the machine out of memory, and
+# beside its later checks came within 1 GB of it. So the functional sessions run while the
+# engine's run is in its timing audit (two cores and little memory), after its benches, and
+# the top's whole run starts after them. The shift sessions and the simulator checks then
+# run beside the top's whole run.
+#
+# Expected times, from the runs so far:
+#
+#   0:00  engine build (about 45 min)
+#   0:45  engine whole run (98 to 206 min), top build (40 min), flat-timing-fails
+#   1:25  functional flat sessions (two of about 40 min at 8 threads)
+#   2:45  top whole run (140 to 185 min), once the engine's run has ended, with the shift
+#         sessions and the simulator checks beside it
+#   5:05  ir-sum and the summary; up to 7:15 when both audits take their longest
+#
+# Each part writes its output to PARTS/NAME.log and its result line to PARTS/NAME.result
+# (status, start and end in seconds). A part goes ahead when another fails, except that a
+# part skips when a build that it needs did not pass, so that no check reads an old layout.
+# The target fails at the end with the list of parts that failed or skipped.
 
-signoff: views-engine gds-top picture-route-engine picture-route-top
-	@failed=""; \
-	signoff run signoff/ldpc_engine.toml -j $(SIGNOFF_CORES) || failed="$$failed ldpc_engine"; \
-	signoff run signoff/ldpc_top.toml -j $(SIGNOFF_CORES) || failed="$$failed ldpc_top"; \
-	for check in $(OWN_SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+SIGNOFF_PARTS_DIR := $(SIGNOFF_OUT)/parts
+SIGNOFF_SUMMARY := $(SIGNOFF_OUT)/summary.txt
+ENGINE_RUN_CORES := 8
+TOP_RUN_CORES := 6
+FLAT_FUNCTION_THREADS := 8
+OWN_CHECK_THREADS := 4
+LEVEL_RUNS := $(SIGNOFF_OUT)/ldpc_engine $(SIGNOFF_OUT)/ldpc_top
+
+# A make of its own for each part, one job at a time. It is written as $(MAKE:%=%) so that
+# make -n prints the parts' commands rather than running them.
+SUBMAKE = $(MAKE:%=%) --no-print-directory -j 1 THREADS=$(OWN_CHECK_THREADS)
+
+# The functional flat sessions wait for the engine's run to finish its function checks
+# (their benches hold the memory), or to end.
+wait_for_engine_benches = while [ ! -e $(SIGNOFF_PARTS_DIR)/engine-run.result ] && \
+  [ "$$(cat $(SIGNOFF_PARTS_DIR)/engine-run.log 2>/dev/null | grep -c -E '^[A-Z/]+ +(bench|coverage|mutants|gatesim) ')" -lt 4 ]; do \
+  sleep 60; done
+
+FLAT_FUNCTION_DIR := $(LEVELS)/flat_timing_func
+FLAT_SHIFT_DIR := $(LEVELS)/flat_timing_shift
+
+# Parts: PART_name is the command, NEEDS_name the builds that must have passed, AFTER_name
+# the parts that must have ended first.
+PART_engine-build = $(SUBMAKE) views-engine gds-engine
+PART_top-build = $(SUBMAKE) gds-top picture-route-top picture-route-engine
+NEEDS_top-build := engine-build
+
+PART_engine-run = signoff run signoff/ldpc_engine.toml -j $(ENGINE_RUN_CORES)
+NEEDS_engine-run := engine-build
+PART_top-run = signoff run signoff/ldpc_top.toml -j $(TOP_RUN_CORES)
+NEEDS_top-run := engine-build top-build
+AFTER_top-run := engine-run flat-timing-func
+
+PART_floorplan-check-fails = $(SUBMAKE) floorplan-check-fails
+PART_ir-sum-fails = $(SUBMAKE) ir-sum-fails
+AFTER_ir-sum-fails := floorplan-check-fails
+PART_flat-timing-fails = $(SUBMAKE) flat-timing-fails
+NEEDS_flat-timing-fails := engine-build
+AFTER_flat-timing-fails := ir-sum-fails
+PART_slvt = $(SUBMAKE) slvt
+NEEDS_slvt := engine-build top-build
+AFTER_slvt := flat-timing-fails
+# slvt-fails writes into the folder that slvt makes.
+PART_slvt-fails = $(SUBMAKE) slvt-fails
+AFTER_slvt-fails := slvt
+PART_floorplan-check = $(SUBMAKE) floorplan-check
+NEEDS_floorplan-check := engine-build top-build
+AFTER_floorplan-check := slvt-fails
+PART_flat-timing-func = $(wait_for_engine_benches); \
+  $(SUBMAKE) flat-timing FLAT_MODES=func FLAT_TIMING_DIR=$(FLAT_FUNCTION_DIR) THREADS=$(FLAT_FUNCTION_THREADS)
+NEEDS_flat-timing-func := engine-build top-build
+AFTER_flat-timing-func := floorplan-check
+PART_flat-timing-shift = $(SUBMAKE) flat-timing FLAT_MODES=shift FLAT_TIMING_DIR=$(FLAT_SHIFT_DIR)
+NEEDS_flat-timing-shift := engine-build top-build
+AFTER_flat-timing-shift := flat-timing-func
+PART_reset-x = $(SUBMAKE) reset-x
+NEEDS_reset-x := engine-build top-build
+AFTER_reset-x := flat-timing-shift
+PART_reset-x-fails = $(SUBMAKE) reset-x-fails
+NEEDS_reset-x-fails := engine-build
+AFTER_reset-x-fails := reset-x
+PART_scan-shift = $(SUBMAKE) scan-shift
+NEEDS_scan-shift := engine-build top-build
+AFTER_scan-shift := reset-x-fails
+PART_scan-shift-fails = $(SUBMAKE) scan-shift-fails
+NEEDS_scan-shift-fails := engine-build
+AFTER_scan-shift-fails := scan-shift
+PART_idle-power = $(SUBMAKE) idle-power
+NEEDS_idle-power := engine-build top-build
+AFTER_idle-power := scan-shift-fails
+PART_idle-power-fails = $(SUBMAKE) idle-power-fails
+NEEDS_idle-power-fails := engine-build top-build
+AFTER_idle-power-fails := idle-power
+PART_ir-sum = $(SUBMAKE) ir-sum
+NEEDS_ir-sum := engine-build top-build
+AFTER_ir-sum := engine-run top-run
+
+SIGNOFF_PARTS := engine-build top-build engine-run top-run floorplan-check-fails ir-sum-fails \
+  flat-timing-fails slvt slvt-fails floorplan-check flat-timing-func flat-timing-shift reset-x reset-x-fails \
+  scan-shift scan-shift-fails idle-power idle-power-fails ir-sum
+
+# signoff_part(name)
+define signoff_part
+.PHONY: signoff-part-$(1)
+signoff-part-$(1): $(addprefix signoff-part-,$(NEEDS_$(1)) $(AFTER_$(1)))
+	@missing=""; for need in $(NEEDS_$(1)); do \
+	  [ "$$$$(cut -d' ' -f1 $(SIGNOFF_PARTS_DIR)/$$$$need.result 2>/dev/null)" = pass ] || missing="$$$$missing $$$$need"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: both runs and every own check passed"
+	if [ -n "$$$$missing" ]; then \
+	  echo "skipped 0 0" > $(SIGNOFF_PARTS_DIR)/$(1).result; \
+	  echo "signoff: $(1) skipped, since$$$$missing did not pass"; exit 0; \
+	fi; \
+	start=$$$$(date +%s); status=pass; \
+	( $$(PART_$(1)) ) > $(SIGNOFF_PARTS_DIR)/$(1).log 2>&1 < /dev/null || status=fail; \
+	end=$$$$(date +%s); \
+	echo "$$$$status $$$$start $$$$end" > $(SIGNOFF_PARTS_DIR)/$(1).result; \
+	echo "signoff: $(1) $$$$status in $$$$(( (end - start + 30) / 60 )) min, see $(SIGNOFF_PARTS_DIR)/$(1).log"
+endef
+$(foreach part,$(SIGNOFF_PARTS),$(eval $(call signoff_part,$(part))))
+
+.PHONY: signoff-parts
+signoff-parts: $(addprefix signoff-part-,$(SIGNOFF_PARTS))
+
+# Commit and tree at the start. The lanes need three job slots; every tool's thread count is
+# pinned above or in the part's own target.
+signoff:
+	@rm -rf $(SIGNOFF_PARTS_DIR) $(SIGNOFF_SUMMARY) && mkdir -p $(SIGNOFF_PARTS_DIR)
+	@{ git rev-parse HEAD; git status --porcelain --untracked-files=normal; } > $(SIGNOFF_PARTS_DIR)/commit.txt
+	@date +%s > $(SIGNOFF_PARTS_DIR)/started
+	@$(MAKE) --no-print-directory -k -j 3 signoff-parts
+	@date +%s > $(SIGNOFF_PARTS_DIR)/ended
+	@git rev-parse HEAD > $(SIGNOFF_PARTS_DIR)/commit_at_end.txt
+	@python3 scripts/signoff_summary.py --parts $(SIGNOFF_PARTS_DIR) --runs $(LEVEL_RUNS) \
+	  --flat $(FLAT_FUNCTION_DIR) $(FLAT_SHIFT_DIR) --own-checks $(OWN_CHECKS) --ir-sum $(IR_SUM_DIR) \
+	  --summary $(SIGNOFF_SUMMARY)
