@@ -1,35 +1,139 @@
 Runs
 ====
 
-Each run that decided something has a record beside this table. Timing is at the slow
+Each run that decided something has a record beside these tables. Timing is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV and the clock uncertainty, hold at the fast corner
-where one was timed. Figures of the top rest on the engine's abstract and on the SRAM's
-typical-only view, so they are estimates.
+where one was timed. Figures of the top rest on the engine's abstract or Liberty views and
+on the SRAM's typical-only view, so they are estimates.
 
-==================  ======  ======================  =========  =======  ============  ========  ==========  ==========
-Record              Level   Stage reached           WNS (ns)   TNS      Hold (ns)     Overflow  Router DRC  Area (um2)
-==================  ======  ======================  =========  =======  ============  ========  ==========  ==========
-synth_first         engine  synthesis               +0.062     0        not timed     not run   not run     3,870.7
-synth_first         top     synthesis               -0.046     not run  not timed     not run   not run     4,746.5
-ldpc_engine_place   engine  detailed placement      +0.112     0        -0.007 (1)    not run   not run     4,296.4
-ldpc_top_place      top     detailed placement (2)  -0.058     -0.135   -0.008 (1)    not run   not run     not given
-ldpc_engine_route   engine  GDS and views           +0.038     0        +0.011        0         0           4,628.0
-ldpc_top_route      top     GDS                     +0.021     0        +0.005        0         0           not given
-==================  ======  ======================  =========  =======  ============  ========  ==========  ==========
+Areas are standard-cell area without taps, fill and macros. The flow's stage figures
+(``cell_area_um2`` in ``reports/*.figures``) count taps and blocks, so the areas below were
+taken from the layouts' DEF files, cell by cell, with the cell sizes of the kit's LEF. For
+the top they are the stage figure less 1,050.0 um2 of taps (36,008 cells) and 158,848.6 um2
+of engines and SRAMs, and the final figure agrees with the sign-off command's
+``cell_area_um2`` of 9,763.2 um2.
 
-(1) Ideal clocks, before the clock tree; hold is not repaired at placement.
-(2) On a trial netlist of the top, before the top's own synthesis had run.
+Layout runs
+-----------
 
-Areas are standard-cell area without taps, fill and macros. Synthesis slack is timing with
-ideal clocks and no wires. The top's figures are the flow's own, after its ECO, in a rebuild of commit
-6816e37 from an empty build folder. The whole sign-off runs of both levels, the engine's SIGNOFF PASS (commits c0d0d88 and,
-on the rebuilt layout, 3bcd703) and the top's (commit 2ae0544, on the layout with that
-commit's ECO), are in signoff_whole.rst; runs/signoff.csv holds the figures that the sign-off
-command's --record option wrote, the engine's from its passing run of commit c0d0d88 and the
+==================  ======  ===========================  =======================  ========  =======  =========  ========  ==========  ==========
+Record              Level   Run                          Stage reached            WNS (ns)  TNS      Hold (ns)  Overflow  Router DRC  Area (um2)
+==================  ======  ===========================  =======================  ========  =======  =========  ========  ==========  ==========
+synth_first         engine  first synthesis              synthesis                +0.062    0        not timed  not run   not run     3,870.7
+synth_first         top     first synthesis              synthesis                -0.046    not run  not timed  not run   not run     4,746.5
+ldpc_engine_place   engine  first placement              detailed placement       +0.112    0        -0.007     not run   not run     4,257 (1)
+ldpc_top_place      top     run 4, trial netlist         detailed placement       -0.058    -0.135   -0.008     not run   not run     not kept
+                                                                                                     (2)                              (3)
+ldpc_engine_route   engine  rebuild on 1a1fab9           GDS and views            +0.038    0        +0.011     0         0           4,588.7
+ldpc_top_route      top     rebuild of 6816e37           detailed placement       +0.089    0        +0.007     not run   not run     7,135.6
+ldpc_top_route      top     rebuild of 6816e37           detailed route           +0.002    0        +0.005     0 (4)     0           9,762.2
+ldpc_top_route      top     ECO of 2ae0544 on it         GDS                      +0.020    0        +0.006     0 (4)     0           9,763.2
+==================  ======  ===========================  =======================  ========  =======  =========  ========  ==========  ==========
+
+(1) The record's 4,296.4 um2 counts the taps. Their 39.1 um2 is taken out here, the
+current engine layout's 1,346 taps less the six or so of the two rows by which that run's
+outline was lower. The run's database was not kept.
+
+(2) Ideal clocks, before the clock tree; hold is not repaired at placement.
+
+(3) The record gives 8,969 um2 for the top's own cells and taps together. The run's database
+was not kept, so the taps can't be taken out.
+
+(4) Global routing left 213 gcell edges over the 25% reserve, each with free tracks, so no
+edge overflows.
+
+The engine's areas of the current layout come from ``build/ldpc_engine/layout/2_place.def``
+and ``final.def`` (the rebuild on commit 1a1fab9, which the engine's passing run of commit
+3bcd703 signed off). Its placement there holds 31,602 cells and 4,311.3 um2, with the port
+buffers that the first placement did not have. The top's come from
+``build/ldpc_top/layout/2_place.def``, ``4_2_route.def`` and ``final.def``: placement and
+route of the rebuild of commit 6816e37, and the final layout after the ECO of commit
+2ae0544, which swaps one inverter for the SLVT cell of the same footprint. The ECO stage of
+that rebuild added 9 cells (+1.0 um2) and took setup from +0.002 to +0.020 ns. The
+synthesis areas are the synthesis tool's own.
+
+Whole sign-off runs
+-------------------
+
+Every run is ``signoff run`` on the routed database and merged GDS of its level, recorded in
+signoff_whole.rst (the engine's two runs before version 1.6d in ldpc_engine_route.rst).
+Setup and hold are the command's worst over both modes and all corners.
+
+===========  =======  ===============  ===================  ==========  =========  ==========  ======================================
+Level        Commit   Layout           Result               Setup (ns)  Hold (ns)  Area (um2)  What it decided
+===========  =======  ===============  ===================  ==========  =========  ==========  ======================================
+engine       (5)      first route      FAIL: electrical     met         met        not kept    a buffer at every port, an audit time
+                                                                                               limit of three hours
+engine       (5)      first route      FAIL: structure,     met         met        4,588.7     entry 7's weight limit listed as
+                                       mutants                                                 unread, the engine testbench
+engine       (6)      first route      OPEN: record         +0.0557     +0.0110    4,588.7     the audit ends within its time
+engine       c0d0d88  first route      PASS, 26 checks      +0.0557     +0.0110    4,588.7     the engine is signed off
+engine       1a1fab9  rebuild          FAIL: audit time-    +0.0557     +0.0110    4,588.7     the audit's four checks wait in the
+                                       out (4 checks)                                          pending list
+engine       c7beba1  rebuild          OPEN: audit time-    +0.0557     +0.0110    4,588.7     four hours a tool
+                                       out (4 checks)
+engine       3bcd703  rebuild          PASS, 26 checks      +0.0557     +0.0110    4,588.7     the rebuilt engine is signed off
+top          25c41af  65dc59c          FAIL, 18 passed      -0.0036     \-         not kept    the SRAM clock buffers renamed, setup
+                                                                                               repaired to a 20 ps margin, eight
+                                                                                               BUFx8 drivers (ECO of c0d0d88)
+top          c0d0d88  65dc59c and its  FAIL, 23 passed      +0.0109     +0.0087    not kept    the structure and scan findings
+                      ECO                                                                      listed in the configuration
+top          c0d0d88  the same         ir FAIL (power and   \-          \-         not kept    the denser grid of commit 6816e37
+                                       ir alone)
+top          0845a3e  the same         PASS (rtl,           \-          \-         not kept    the configuration holds
+                                       structure, equiv)
+top          c7beba1  rebuild of       killed, 24 passed    \-          \-         9,763.2     checks beside a whole run go first
+                      6816e37
+                                                                                               when memory runs out
+top          8e095fb  the same         FAIL: ir, levels,    +0.0117     +0.0025    9,763.2     the drop meets its share, the top's
+                                       record                                                  figures are recorded
+top          3bcd703  the same         PASS (levels alone)  \-          \-         9,763.2     the pending list is empty
+top          2ae0544  ECO of 2ae0544   PASS, 29 checks      +0.0117     +0.0025    9,763.2     the top is signed off
+===========  =======  ===============  ===================  ==========  =========  ==========  ======================================
+
+(5) Before version 1.6d. The commit was not recorded, and the first of these two ran
+before the port buffers were added.
+
+(6) The first run of version 1.6d. The commit was not recorded.
+
+A dash stands for a figure that the run did not reach or the record does not give. The
+top's third whole run (commit bf80370) was stopped after 21 checks had passed and decided
+nothing, so it has no row.
+
+The areas of the engine are the sign-off command's ``cell_area_um2``, which its runs print
+(4,588.7 um2) and which equals the count above. The top's first layout (commit 65dc59c,
+with the ECO of commit c0d0d88) was replaced by the rebuild of commit 6816e37, and its area
+was not recorded. Every top run from commit bf80370 on judged the rebuild of commit 6816e37,
+the third to fifth runs before the ECO of commit 2ae0544 and the sixth after it. The ECO
+keeps every cell's size, and 9,763.2 um2 is the sixth run's own figure. runs/signoff.csv holds the
+figures that ``--record`` wrote, the engine's from its passing run of commit c0d0d88 and the
 top's from its passing run of commit 2ae0544.
 
-Flat timing of the whole hierarchy, the own check beside the sign-off command, is in
-flat_timing.rst.
+Flat timing and the ECO it called for
+-------------------------------------
+
+``make flat-timing`` times both levels' final netlists together, with both levels'
+parasitics (flat_timing.rst). The layouts are those above: the engine at 16 x 4,588.7 um2
+and the top at 9,763.2 um2 of cells.
+
+==========  =======  ==================  ==========  =========  ================  ================
+Session     Commit   Top layout          Setup (ns)  Hold (ns)  Setup through     Hold through
+                                                                engine pins (ns)  engine pins (ns)
+==========  =======  ==================  ==========  =========  ================  ================
+func, SS    3bcd703  rebuild of 6816e37  -0.000      +0.019     -0.000            +0.024
+func, FF    3bcd703  rebuild of 6816e37  +0.262      +0.009     +0.569            +0.010
+shift, SS   3bcd703  rebuild of 6816e37  +8.123      +0.029     +8.870            +0.120
+shift, FF   3bcd703  rebuild of 6816e37  +8.406      +0.011     +9.403            +0.051
+func, SS    2ae0544  ECO of 2ae0544      +0.012      +0.019     +0.012            +0.024
+func, FF    2ae0544  ECO of 2ae0544      +0.262      +0.009     +0.569            +0.010
+shift, SS   2ae0544  ECO of 2ae0544      +8.123      +0.029     +8.870            +0.120
+shift, FF   2ae0544  ECO of 2ae0544      +8.406      +0.011     +9.403            +0.051
+==========  =======  ==================  ==========  =========  ================  ================
+
+The session of func at SS on commit 3bcd703 missed setup by 0.4 ps at two endpoints, both
+through engine 13's ``ing_data[114]``. That miss called for the ECO of commit 2ae0544, which
+gives the pin's driver the SLVT inverter of its footprint; the session on the layout with
+the ECO meets setup by 12 ps, and the top's sixth whole run signed that layout off.
 
 The mutants that survived the whole runs' draws, and the engine testbench that now catches
 four of them, are in mutant_survivors.rst.
