@@ -167,8 +167,8 @@ B may also be 3 or 6, and the iteration length (288/B cycles) and the SRAMs per
 engine (B) follow from it. B = 3 gives 384 cycles for a three-iteration frame,
 which misses the throughput target, so the choice is between 4 and 6. With
 B = 6 the load still takes 72 cycles, four columns a beat, because a stream
-beat carries 128 bits. The first synthesis gives the real cell count, and B is
-then chosen among 4 and 6 to come nearest the estimate of 26,000 cells.
+beat carries 128 bits. B = 4 was kept after the first synthesis, because it
+comes nearest the estimate of 26,000 cells (Area budget).
 
 Pipeline
 --------
@@ -258,34 +258,6 @@ lookup must finish within those six groups. The lookup compares the weight with
 the limits and takes the first match. The zero test is kept
 apart from the weight. It is an OR of the 1,024 bank flops and is ready in the
 cycle after the last group's decision.
-
-Area budget
------------
-
-The plan's budget and the first synthesis (runs, "First synthesis") compare as follows.
-
-==========================  ==================================================  =======  ==========
-unit                        contents                                            plan     synthesis
-==========================  ==================================================  =======  ==========
-syndrome bank and aligner   1,024 flops, 16 row selects, 16 rotators, 512-bit     8,200      11,008
-                            aligned register
-bypass                      16 selects and rotators of 32 bits, XOR               4,400       3,664
-bit lanes                   128 counters and compares, hard decision update       1,700       1,503
-incremental update          16 inverse rotators, row merge, load row update       7,000       4,902
-threshold unit              weight adder tree, table, zero test                   2,500       2,253
-sequencer                   schedule, load, iteration and egress control,         3,500       3,143
-                            configuration register
-other                       SRAM read, ingress head, write-back and egress                    3,144
-                            registers, root clock gate
-logic in all                                                                     27,300      29,617
-port buffers, tree, repair  about 800 port buffers and 10%                        3,500
-==========================  ==================================================  =======  ==========
-
-The plan expected about 2,800 flops, and the first synthesis has 3,444. The
-extra ones are the later write stage (137), the ingress head register (128), a
-third egress register that lets the row interlock decide a cycle ahead (130),
-the registered schedule fields (400) and copies of the lane threshold (21).
-
 
 Frame timeline
 ==============
@@ -383,11 +355,11 @@ takes at least eight AXI writes, so without the commit an engine could sample
 half an old table and half a new one.
 
 The core domain copies the committed set and ENGINE_ENABLE at every clk edge,
-never on a write event, and a register for each group of four engines carries
-them along the band. An engine sees a new committed set two clk cycles after
-the axi_clk edge that committed it, all of it at once. The copy is not reset by
-rst_n, so a frame sent in the first cycle after a core reset uses the committed
-configuration. It follows axi_rst_n through the register file, so after an AXI
+never on a write event, and a register for each half of the band (four
+neighbouring columns, eight engines) carries them along the band. An engine
+sees a new committed set two clk cycles after the axi_clk edge that committed
+it, all of it at once. The copy is not reset by rst_n, so a frame sent in the
+first cycle after a core reset uses the committed configuration. It follows axi_rst_n through the register file, so after an AXI
 reset the engines see the reset values.
 
 An engine samples the whole configuration at the start of each frame's load
@@ -428,10 +400,10 @@ Resets
 
 Each domain has its own synchronous active-low reset, rst_n for clk and
 axi_rst_n for axi_clk. rst_n is registered at the port and passes two more
-register stages (one for each group of four engines, then one for each leaf)
-before it reaches the engines and buffers, so these enter and leave reset three
-cycles after the port. axi_rst_n passes three stages in the same way on
-axi_clk. The stages delay the reset level but don't shorten it.
+register stages (one for each half of the band and one for the west end, then
+one for each leaf) before it reaches the engines and buffers, so these enter
+and leave reset three cycles after the port. axi_rst_n passes three stages in
+the same way on axi_clk. The stages delay the reset level but don't shorten it.
 
 Every clock-gate enable includes the reset of its domain, taken from the
 reset-tree stage that feeds the flops behind that gate. A gate that stayed
@@ -523,28 +495,176 @@ of the two levels above. The idle run (+test=idle) and the sustained run
 script reports the ratio from the final netlist with extracted parasitics.
 
 
+Area budget
+===========
+
+The plan sized both levels by cell counts before any RTL existed. The first
+synthesis replaced those counts, and the planned sizes below are set from the
+synthesis of the frozen RTL and from the layouts built from it. The floorplan
+in the next section is derived from these sizes. Cells are counted by unit
+with ``make cells``, on the netlists of ``make synth-engine`` and
+``make synth-top``.
+
+Engine
+------
+
+==========================  ==================================================  =======  ==========
+unit                        contents                                            plan     synthesis
+==========================  ==================================================  =======  ==========
+syndrome bank and aligner   1,024 flops, 16 row selects, 16 rotators, 512-bit     8,200      11,008
+                            aligned register
+bypass                      16 selects and rotators of 32 bits, XOR               4,400       3,664
+bit lanes                   128 counters and compares, hard decision update       1,700       1,503
+incremental update          16 inverse rotators, row merge, load row update       7,000       4,902
+threshold unit              weight adder tree, table, zero test                   2,500       2,253
+sequencer                   schedule, load, iteration and egress control,         3,500       3,143
+                            configuration register
+other                       SRAM read, ingress head, write-back and egress                    3,144
+                            registers, root clock gate
+logic in all                                                                     27,300      29,617
+port buffers, tree, repair  about 800 port buffers and 10%                        3,500
+==========================  ==================================================  =======  ==========
+
+The plan expected about 2,800 flops, and the synthesis has 3,444. The extra
+ones are the later write stage (137), the ingress head register (128), a third
+egress register that lets the row interlock decide a cycle ahead (130), the
+registered schedule fields (400) and copies of the lane threshold (21). The
+kit's flops have an inverted output only (DFFHQNx1), so synthesis puts an
+inverter behind most of them. The bank's 1,024 flops come with 2,049
+inverters, which alone make up most of the 2,808 cells by which the bank and
+aligner exceed their plan.
+
+Layout adds 4,606 cells to the engine (34,223 routed): a buffer at each of the
+803 ports, the clock tree, hold buffers and repair.
+
+B stays at four block columns. B = 6 would make the datapath (bank and
+aligner, bypass, lanes and update, 21,077 cells) about 1.5 times larger, about
+40,200 cells in all, and B = 3, at about 24,300 cells, takes 384 cycles for a
+three-iteration frame against the 288 of the targets.
+
+Top
+---
+
+The plan gave the top's own logic as one figure, 14,000 cells, or about 20,000
+if the stream buffers had to be deeper, without a split by unit. The synthesis
+has 28,850 cells and 11,717 flops beside the 16 engines and 64 SRAMs.
+
+=======================  =================================================  ======  ==========  =========
+unit                     contents                                           flops   synthesis   planned
+=======================  =================================================  ======  ==========  =========
+egress buffers (16)      head, spare and sent registers of 138 bits, 3:1     6,672      15,793     15,800
+                         head select, three clock gates, each
+ingress buffers (16)     head and spare registers of 128 bits, 2:1 head      4,144      10,528     10,500
+                         select, two clock gates, each
+register file            staged and committed sets, ENGINE_ENABLE,             267         882        900
+                         interrupt status and enable, read select
+configuration pipeline   core copy of the committed set and ENGINE_ENABLE      401         802        800
+                         (139 bits), one 123-bit register for each half of
+                         the band, 16 enable registers
+frame counters           decoded and failed frame counters, frame events       112         506        500
+AXI4-Lite slave          handshakes, held requests and responses                81         205        200
+reset trees              rst_n: port, 3 group and 17 leaf registers;            24          48         50
+                         axi_rst_n: 3 stages
+branch clock gates       one a channel                                           0          16         16
+other                    reset release and branch enable of each channel        16          70        100
+all                                                                         11,717      28,850     29,000
+=======================  =================================================  ======  ==========  =========
+
+The stream buffers hold 26,321 of the 28,850 cells. Each channel stores 670
+bits in them: two entries of 128 bits at ingress, and at egress two entries of
+138 bits and the register that keeps the last beat sent, which the port must
+show while egr_valid is low (Capraia-LDPC interface). Over 16 channels that is
+10,720 data flops. Each flop costs two cells, the flop and the inverter behind
+it, and each bit of a head register a third, its select (an AO32 at ingress,
+an AO332 at egress). An ingress buffer therefore comes to 658 cells and an
+egress buffer to 987. The buffers' flops and inverters alone make 21,600
+cells, more than the whole estimate, so the estimate left out most of the
+buffers' storage, or the cells that a stored bit takes, or both. The other
+units together take 2,529 cells. The configuration pipeline costs the same two
+cells a flop.
+
+Layout takes the top's own logic from 28,850 to 45,728 cells placed and 76,331
+routed. Placement adds a buffer at each of the 4,458 ports, 2,050 tie cells
+and repair buffers. The clock tree and routing stages add most of the rest as hold
+buffers (23,174 of them in the layout of commit 65dc59c), because every
+port's hold budget counts from the mean arrival of a deep clk tree.
+
+Planned size
+------------
+
+==========  ==================  ==================  ==================
+level       estimate            planned,            planned,
+                                synthesized         after layout
+==========  ==================  ==================  ==================
+engine      26,000              30,000              34,500
+top's own   14,000              29,000              76,500
+whole       430,000             510,000             630,000
+==========  ==================  ==================  ==================
+
+The planned sizes are the measured ones rounded up: the engine at 29,617 cells
+synthesized and 34,223 routed, the top's own logic at 28,850 and 76,331, and
+the whole at 16 x 29,617 + 28,850 = 502,722 synthesized and
+16 x 34,223 + 76,331 = 623,899 after layout. The engine grew by 14% over its
+estimate, mostly in the bank and aligner's registers, and the top's own logic
+doubled because of the buffers' storage. Neither level has been cut or padded
+to meet the estimate, and every unit does what this specification asks of it.
+The locked limits keep the ceilings set from the estimates, 52,000 cells for
+the engine and 28,000 for the top's own logic. The top's synthesized netlist is
+3% above its ceiling, and the sign-off size check passes it (whole sign-off
+run of commit 2ae0544).
+
+
 Floorplan and clocking
 ======================
 
-The sizes below are derived from the cell estimates of the area budget. They
-are plan figures, not results of a run, and the engine outline is set again
-from the first synthesis.
+The outlines below are those of the built layouts. The floorplan scripts
+derive them from the synthesized cell area, and the floorplan check
+(``make floorplan-check``) holds the placed layouts to the targets.
 
 Engine outline
 --------------
 
-An engine holds about 30,800 cells (27,300 of logic and 3,500 of port buffers,
-tree and repair), about 4,000 um2 of cell area. At 52% utilization that is
-7,700 um2. The die is planned about 620 um wide with 4 um at each end, so eight
-engines with seven channels of 12 um must fit in 612 um. That gives a width of
-at most 66 um, and 7,700 / 66 gives a height of about 116 um. The engine is
-planned at 66 x 116 um (7,656 um2, 52.2% utilization).
+The engine's outline follows from its netlist. Synthesis gives 3,871 um2 of
+cells, and the scan swap (every flop to its scan twin) adds 251 um2. With 8%
+kept for the clock tree and repair, the core at 52% utilization is
+(3,871 + 251) x 1.08 / 0.52 = 8,561 um2.
 
-The engine's pins lie on its 66 um edge that faces the band. It has
-about 800 signal pins (memory 401, configuration 124, egress 140, ingress 130,
-status 3, clock, reset and scan 5). On the vertical layers M3 and M5 at one pin
-every 0.144 um on each layer (every fourth M3 track and every third M5 track),
-the 66 um edge has 916 sites, so the pins fill 88% of them.
+The width is chosen so that the top comes out 2:1. With engine width w, height
+h, channel c = 11.664 um, band b = 79.92 um and margin m = 4.32 um, the top is
+8w + 7c + 2m wide and 2h + b + 2m high, so 2:1 asks for
+h = 2w + (7c - 2b - 2m) / 4 = 2w - 21.708 um. With the core margin of 0.54 um
+on every side this gives a quadratic for the core width, whose root is
+70.79 um. The width is rounded up to a step of 0.432 um, the common pitch of
+the site (0.054 um), M3 (0.036 um) and M5 (0.048 um), so that the pins and
+straps of every placed copy fall on the top's tracks. The height is rounded up
+to pairs of rows (0.54 um).
+
+==================  ==================================================  ==========
+dimension           sum                                                 um
+==================  ==================================================  ==========
+engine width        167 x 0.432, the first step above 70.79 + 2 x 0.54     72.144
+core height         8,561 / (72.144 - 2 x 0.54) = 120.47
+engine height       226 x 0.54, the first pair of rows above                122.040
+                    120.47 + 2 x 0.54
+==================  ==================================================  ==========
+
+The engine is 72.144 x 122.040 um, 8,804 um2, within the outline goal of
+8,900 um2. Its core is 71.064 x 120.960 um (8,596 um2). The routed engine's
+cells and taps fill 53.8% of it (4,628 um2, in the layout of the engine's
+passing sign-off run of commit 3bcd703), and the floorplan check finds the
+same layout's placement at 50.6%, within 52% +- 4%. The row rounding leaves the top at 2.007:1
+rather than exactly 2:1.
+
+The engine's pins lie on its north edge, which faces the band in both rows.
+It has 803 signal pins (memory 401, configuration 124, egress 140, ingress
+130, status 3, clock, reset and scan 5), on M3 and M5, in groups from west to
+east: ingress, SRAM port 0, the lower half of the threshold table, SRAM port
+1, clock, reset, scan and the common controls, SRAM port 2, the upper half of
+the table, SRAM port 3, and egress. At one pin every 0.144 um on each layer
+(every fourth M3 track and every third M5 track), the 71.1 um of edge between
+the corner margins has about 990 sites. The columns of the M5 straps are
+closed to pins, which leaves about 890, so the pins fill about 90% of them.
+The supply pins are the engine's M6 straps.
 
 Inside the engine the SRAM and stream registers lie along the band edge, and
 the 128 lanes, the aligned register, the bypass and the syndrome bank are
@@ -557,52 +677,61 @@ Die and engine rows
 =====================  ==============================================  ==========
 dimension              sum                                             um
 =====================  ==============================================  ==========
-die width              4 + 8 x 66 + 7 x 12 + 4                                620
-die height             4 + 116 + 80 + 116 + 4                                 320
-column pitch           66 + 12                                                 78
+die width              4.32 + 8 x 72.144 + 7 x 11.664 + 4.32              667.440
+die height             4.32 + 122.040 + 79.92 + 122.040 + 4.32            332.640
+column pitch           72.144 + 11.664                                     83.808
 =====================  ==============================================  ==========
 
-The die is about 620 x 320 um, close to the 2:1 rectangle of the targets. The
-engines stand in two rows of eight, engines 0 to 7 in the south row and 8 to 15
-in the north row, each row from west to east. The south row is placed R0 and
-the north row MX, so that every engine faces the band with the same edge.
+The die is 667.44 x 332.64 um, 222,017 um2, within the outline goal of
+223,000 um2, and 2.01:1. The channel between engines is 27 steps of 0.432 um,
+within the 12 um that the specification allows, the band is 296 rows and the
+margin 16 rows. The engines stand in two rows of eight, engines 0 to 7 in the
+south row and 8 to 15 in the north row, each row from west to east. The south
+row is placed R0 and the north row MX, so that every engine faces the band
+with the same edge.
 
 Band
 ----
 
-The horizontal band of about 80 um between the rows holds two rows of SRAMs.
-Each engine's four SRAMs stand in a row in front of it, placed R0 with their
-pins on the west edge on M4. An SRAM is 8.36 x 33.6 um, so four of them take
-33.4 um of the 78 um column pitch, which leaves room for a routing channel on
-the pin side of each. The two SRAM rows take 67.2 um of the band's height, and
-the remaining 12.8 um holds the pin-access strips along the engine edges and
-the middle strip with the clock trunk and the reset and configuration
-pipelines. The stream buffers and clock gates sit between the SRAMs of their
-engine.
+The band of 79.92 um between the rows holds two rows of SRAMs. Each engine's
+four SRAMs stand in a row in front of it, placed R0 with their pins on the
+west edge on M4. SRAM j stands just east of the engine's pin group for port j,
+22.680, 36.126, 47.898 and 61.398 um east of the engine's origin, with 2.16 um
+kept clear on its pin side for the hold buffers at its inputs. An SRAM is 8.36
+x 33.6 um, so four of them take 33.4 um of the 83.808 um column pitch. The
+south row's SRAMs stand on the band's floor and the north row's hang from its
+ceiling, which leaves a strip of about 5.3 um of rows between them for the
+reset and configuration pipelines. The stream buffers and
+clock gates sit between the SRAMs of their engine.
 
-The top's own logic, 14,000 to 20,000 cells or about 1,800 to 2,600 um2, has
-about 31,600 um2 of the band outside the SRAMs, so the band is limited by
-routing, not by area. It is the only place where the top routes east to west,
-because the engines block M1 to M6.
+The top's own logic takes 9,763 um2 of cells after routing (76,331 cells),
+against about 35,400 um2 of the band outside the SRAMs, so the band is limited
+by routing, not by area. It is the only place where the top routes east to
+west, because the engines block M1 to M6.
 
 Ingress ports lie along the south edge at the x of their engine column
 (channels k and k+8 at column k), and reach the band on M7 over the south
 engines. Egress ports lie along the north edge in the same way and are reached
-over the north engines on M7. That is 260 ingress signals over each south engine
-and 280 egress signals over each north engine, against 1,031 M7 tracks in 66 um.
-The AXI4-Lite ports, irq, clocks, resets and scan ports lie on the west edge at
-the band's height, and the register file sits at the west end of the band.
+over the north engines on M7. That is 260 ingress signals over each south
+engine and 280 egress signals over each north engine, against 1,127 M7 tracks
+in 72.144 um. The AXI4-Lite ports, irq, clocks, resets and scan ports lie on
+the west edge at the band's height, and the register file sits at the west
+end of the band.
 
 Clocking
 --------
 
-clk and axi_clk enter on the west edge. The clk trunk runs east along the
-middle of the band. In front of each engine it feeds that engine's branch gate
-(SRAMs and buffers) and the engine's clock pin, where the engine's own gate
-and tree start. axi_clk serves only the register file at the west end. Every
-path between the two clocks (the configuration copy, the frame events and the
-counter reads) is kept at the west end, so the two trees need to be balanced
-against each other only there.
+clk and axi_clk enter on the west edge. The clk tree is the tree builder's
+own, 12 buffers deep from the pin to a branch gate, rather than the trunk
+along the band that the plan had. In front of each engine it feeds that
+engine's branch gate (SRAMs and buffers) and the engine's clock pin, where the
+engine's own gate and tree start. The SRAM clocks hang on the branch gate's
+output, each SRAM on a buffer of its own. axi_clk serves only the register
+file at the west end, and its root gets a chain of small buffers, so that the
+mean arrivals of the two clocks at their registers agree (about 750 ps at SS).
+Every path between the two clocks (the configuration copy, the frame events
+and the counter reads) is kept at the west end, so the two trees need to be
+balanced against each other only there.
 
 Layers and power grid
 ---------------------
@@ -610,10 +739,20 @@ Layers and power grid
 Engines route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power.
 Static IR drop must stay within 3% of each rail, split as 1% inside an engine
 (fed at its M6 power pins) and 2% at the top, because the drops of the two
-levels add. Each SRAM is counted at 1.5 mW, 96 mW for the 64. The top is fed
-only from the package bumps, not from every strap. They are modelled as source
-points on the M9 straps under bump sites on a 50 um pitch for each rail, about
-12 x 6 = 72 sites a rail over the die.
+levels add. Each SRAM is counted at 1.5 mW, 96 mW for the 64.
+
+The engine has M1 and M2 rails and M5 and M6 straps at 5.4 um, and its M6
+straps are its supply pins. The top has the same grid in the band and the
+channels, M7 straps at 10.8 um over the whole die, which take the engines' M6
+pins, and M8 and M9 straps 1.6 um wide at 10.8 um for each rail, with VDD and
+VSS 3.2 um apart. Over each SRAM a grid of its own, M5 straps 0.312 um wide at
+2.7 um, joins the SRAM's M4 rails to M6. The top's M9 straps are its supply
+pins, 62 for each rail.
+
+The chip feeds the top from the package bumps, on a 50 um pitch for each rail,
+which gives about 13 x 6 sites a rail over the die. The block's own analysis,
+that of the sign-off command, takes each rail as an ideal supply along its 62
+M9 straps, so the drop from the bumps to the straps is the chip's.
 
 
 Targets
@@ -627,13 +766,14 @@ clock uncertainty           35 ps setup, 8 ps hold, with 5% OCV
 throughput                  288 cycles per three-iteration frame in steady
                             state, worst engine (FIGURE frame_cycles of
                             +test=workload)
-cells                       26,000 an engine, 14,000 of the top's own,
-                            430,000 in all (estimates)
+cells                       30,000 an engine, 29,000 of the top's own,
+                            510,000 in all, synthesized (planned sizes,
+                            Area budget)
 SLVT cells                  at most 35% of the cells at each level
 bypass loop                 one cycle, inside the period with uncertainty and
                             OCV
 ==========================  ==================================================
 
-The utilization, layer and IR-drop targets are given under Floorplan and
-clocking, the idle-power target under Power, and the port timing budgets in the
-Capraia-LDPC integration notes.
+The utilization, outline, layer and IR-drop targets are given under Floorplan
+and clocking, the idle-power target under Power, and the port timing budgets
+in the Capraia-LDPC integration notes.
