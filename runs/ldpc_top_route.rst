@@ -127,6 +127,91 @@ and one round of rerouting from the guides did (453, 438, then 0 violations). Th
 setup from +0.002 to +0.020 ns with 9 cells, for the margin that the sign-off command's
 extraction asks for (runs/signoff_whole.rst).
 
+Hold buffers by cause
+---------------------
+
+Hold repair names every buffer it adds ``holdN``. The clock stage's are those that already
+stand in its netlist (``3_clock.v``), and the rest come from global route (the ECO added none
+to this layout). ``make hold-buffers`` (``scripts/hold_buffers.tcl``) loads a stage of the
+top, frees ``scan_en`` as the repair does, and follows each hold buffer to the worst hold path
+through its output at the fast corner. The two ends of that path give its class, and the path
+gives the clock arrivals and the hold requirement. It writes one line a buffer to
+``hold_buffers.tsv`` and a summary by class to ``hold_buffers.txt``. ``HOLD_STAGE=3_clock`` or
+``4_1_global_route`` counts an earlier stage on that stage's own estimate. Given a database
+without hold buffers, or a missing parasitics file, it fails.
+
+A path counts as a stream port path if it starts at an ``ing_*`` or ``egr_*`` port or ends at
+one. Otherwise the end decides: an engine pin, an SRAM pin, or a register of
+``u_register_file``, ``u_config_pipeline`` or ``u_axi_slave`` (AXI4-Lite inputs go there too).
+The rest are split into scan hops (ending at an SI pin), engine outputs into the top's
+registers, paths between the top's own registers, and the reset and scan enable ports.
+
+The counts below are from copies of the current layout (commit 2ae0544's top on the engine
+of commit 3bcd703) taken before both levels were rebuilt: ``final.odb`` (sha256 9dd58a07...),
+``final.spef`` (93b062fe...), ``3_clock.odb`` (ab6cf82e...) and ``4_1_global_route.odb``
+(6695f3c2...), with the engine's views of that layout (``ldpc_engine_FF.lib`` 6f9b2376...).
+The hold requirement is the library's hold time plus the 8 ps of uncertainty. The launch
+clock is the arrival at the launching register's or block's clock pin, and for a port the
+early arrival at the reference register that its input delay counts from. The capture clock
+is the late arrival at the capturing pin. The need is the delay that the path would lack
+for the flow's 10 ps hold margin without its hold buffers, so a negative need is a path that
+would meet without them. All are medians at the fast corner, in ps, on the final layout with
+its parasitics.
+
+=========================================  ======  ============  ==========  =====  =========  ======  =======  =====
+Class                                      Tree    Global route  Area (um2)  Ends   Hold req.  Launch  Capture  Need
+=========================================  ======  ============  ==========  =====  =========  ======  =======  =====
+Stream ports                               9,265   187           788.7       2,083  5.6        391     452      32.2
+Engine inputs                              0       0             0           0      ..         ..      ..       ..
+SRAM pins                                  809     2,968         305.2       1,150  58.0       208     418      11.2
+Register file and configuration pipeline   782     427           102.3       363    14.0       376     445      45.7
+Others: engine outputs into top registers  382     2,592         249.6       854    14.2       208     455      4.4
+Others: scan hops                          1,648   1,051         200.7       2,370  16.7       393     452      2.5
+Others: between top registers              142     602           58.8        268    14.7       398     453      -21.3
+Others: reset and scan enable ports        14      0             1.4         10     ..         ..      ..       ..
+Total                                      13,042  7,827         1,706.7
+=========================================  ======  ============  ==========  =====  =========  ======  =======  =====
+
+The clk registers' mean arrival at the fast corner is 423 ps. For the engine and SRAM classes
+the launch is the engine's clock pin, and the engine's own tree and clock-to-output add about
+235 ps behind it (``mem_wdata[35]`` of ``g_channel[5]`` leaves the engine at 442 ps).
+
+Stream ports are nearly all ``ing_data`` bits into the ingress buffers' spare registers
+(9,377 buffers). Each input's minimum delay of 0 counts from the reference register that
+``at_mean_arrival`` picks (``g_channel[15].u_egress.out_data[0]``), clocked at 391 ps early,
+and the spare register that captures it is clocked at 452 ps late. About 40 ps of that gap is
+the 5% derates, early on one branch and late on the other, with no common path credited
+between a reference pin and a capturing register. The rest is that the spare registers come
+a little after the mean, behind the branch gate and the spare gate. The port's buffer and
+the wire over the engine give about 40 ps, so each bit lacked about 30 ps, which the repair
+built from four or five BUFx2 and BUFx4 (60 ps on the median path, so 38 ps of slack).
+
+The SRAM pins need 50 ps of hold from a typical view that stands in at both corners. Their
+data leaves the engine's own registers, and the SRAM clock, one BUFx12 at the branch gate and
+a BUFx6f at each SRAM (40 ps into the 50 fF of its two clock pins), comes 11 ps too late for
+the margin. The engine's outputs into the egress registers are short of the margin by about
+4 ps in the same way. The register file's writes into the configuration pipeline cross from
+axi_clk to clk. The clock stage balances axi_clk's mean arrival with clk's at the slow corner
+(741.2 and 740.2 ps), and at the fast corner axi_clk is then 27 ps ahead (392.3 against
+419.4 ps). Scan hops join registers of different gated branches, whose clocks are 59 ps apart
+before a CRPR credit of 44 ps. No engine input needed a buffer: with
+``scan_en`` free, the least hold slack at an engine input is 44 ps (``scan_en``), and 46 ps at
+``ing_data``.
+
+Most of the global-route buffers went to ends that met the margin already. Just before the
+global-route repair, 672 ends were under the 10 ps margin (worst -2.6 ps, in a session that
+reran the stage's steps on the copied ``3_clock.odb``), and the repair added 7,755 buffers.
+``g_channel[5].u_ram1.u_macro/wdata_in[3]`` had 21.3 ps of slack before it and 73.4 ps after
+it, through four new buffers. On the final layout the SRAM pins and the engine outputs have
+77 and 76 ps of hold slack on the median buffered path. The router keeps slack in hand at
+ends that meet the margin unless it is told not to, and only an option of its own does that,
+which belongs in ``tools/``.
+
+At the clock stage of this layout, hold repair with ``scan_en`` free went on to repair setup
+with ``scan_en`` free as well (9,962 ends, the scan enable tree 2.4 ns late), and removed
+2,016 buffers, added 4,404 and resized 50,412 cells, which the comment on
+``repair_hold_both_modes`` does not intend.
+
 Power grid
 ----------
 
