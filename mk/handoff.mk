@@ -1,0 +1,82 @@
+# Hand-off set of both levels for chip integration
+
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_WORK = $(HANDOFF_DIR)/work
+
+# make signoff's runs, whose extraction gives the SPEF
+ENGINE_SIGNOFF_RUN ?= $(SIGNOFF_OUT)/ldpc_engine
+TOP_SIGNOFF_RUN ?= $(SIGNOFF_OUT)/ldpc_top
+
+# The build records no commit, so the one at which make signoff built and judged each level is
+# given here for the manifest (make handoff ENGINE_SIGNOFF_COMMIT=... TOP_SIGNOFF_COMMIT=...).
+ENGINE_SIGNOFF_COMMIT ?=
+TOP_SIGNOFF_COMMIT ?=
+
+HANDOFF_ABSTRACT ?= flow/lib/abstract.tcl
+HANDOFF_NETLISTS := flow/lib/netlists.tcl
+HANDOFF_CORNERS := slow typical fast
+handoff_tag = $(if $(filter slow,$(1)),SS,$(if $(filter typical,$(1)),TT,$(if $(filter fast,$(1)),FF)))
+
+.PHONY: handoff
+
+# The set is made from the files that make signoff judged and never runs a layout stage, so
+# the finals are checked for here rather than named as prerequisites, which would rebuild them.
+# handoff_need(files, target that makes them)
+handoff_need = for file in $(1); do test -s $$file || { echo "$$file is missing (make $(2) makes it)"; exit 1; }; done
+
+handoff_sources = python3 scripts/handoff_manifest.py sources --level $(1) --config signoff/$(1).toml --run $(2) \
+  --layout-def $(3)/final.def --gds $(3)/final.gds --stamp $(3)/stamps/finish/inputs.sha256 --commit '$(4)' \
+  --out $(HANDOFF_WORK)/sources/$(1).json $(5)
+
+# handoff_copy(level, layout folder, sign-off run)
+handoff_copy = mkdir -p $(HANDOFF_DIR)/$(1) && \
+  cp $(2)/final.odb $(HANDOFF_DIR)/$(1)/$(1).odb && cp $(2)/final.gds $(HANDOFF_DIR)/$(1)/$(1).gds && \
+  $(foreach tag,SS TT FF,cp $(3)/parasitics/$(tag).spef $(HANDOFF_DIR)/$(1)/$(1)_$(tag).spef &&) \
+  cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF_DIR)/$(1)/
+
+# handoff_session(log, script, variables)
+handoff_session = env LAYOUT_DIR=$(HANDOFF_WORK) LAYOUT_HOOKS=$(PNR_HOOKS) $(3) $(PNR) $(2) > $(HANDOFF_WORK)/logs/$(1).log 2>&1 || \
+  { tail -20 $(HANDOFF_WORK)/logs/$(1).log; echo "handoff: $(1) failed, see $(HANDOFF_WORK)/logs/$(1).log"; exit 1; }
+
+# Views of a level, from the set's own database and SPEF
+# Each corner's Liberty is written in a session of its own, without the driving cell. A parent
+# level's session also reads the Liberty of its blocks and macros at that corner (VIEW_LIBS).
+# handoff_views(level, view, libraries below)
+handoff_views = $(call handoff_session,$(1)_$(2),$(HANDOFF_ABSTRACT),DESIGN=$(1) VIEW=$(2) VIEWS_DIR=$(HANDOFF_DIR)/$(1) \
+  DESIGN_ODB=$(HANDOFF_DIR)/$(1)/$(1).odb DESIGN_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(call handoff_tag,$(2)).spef \
+  SDC_FILES=$(HANDOFF_DIR)/$(1)/$(1).func.sdc SDC_NO_DRIVING_CELL=1 VIEW_LIBS="$(3)")
+
+handoff_lef = $(call handoff_session,$(1)_lef,$(HANDOFF_ABSTRACT),DESIGN=$(1) VIEW=lef VIEWS_DIR=$(HANDOFF_DIR)/$(1) \
+  DESIGN_ODB=$(HANDOFF_DIR)/$(1)/$(1).odb)
+
+handoff_netlists = $(call handoff_session,$(1)_netlists,$(HANDOFF_NETLISTS),DESIGN=$(1) DESIGN_ODB=$(HANDOFF_DIR)/$(1)/$(1).odb \
+  OUT_DIR=$(HANDOFF_DIR)/$(1))
+
+handoff:
+	@$(call handoff_need,$(foreach type,odb def gds,$(ENGINE_LAYOUT)/final.$(type)) $(ENGINE_VIEWS)/ldpc_engine.lef,views-engine and signoff)
+	@$(call handoff_need,$(foreach type,odb def gds,$(TOP_LAYOUT)/final.$(type)),gds-top and signoff)
+	@$(call handoff_need,$(foreach run,$(ENGINE_SIGNOFF_RUN) $(TOP_SIGNOFF_RUN),$(run)/report.json),signoff)
+	@mkdir -p $(HANDOFF_WORK)/sources $(HANDOFF_WORK)/logs
+
+	@$(call handoff_sources,ldpc_engine,$(ENGINE_SIGNOFF_RUN),$(ENGINE_LAYOUT),$(ENGINE_SIGNOFF_COMMIT))
+	@$(call handoff_sources,ldpc_top,$(TOP_SIGNOFF_RUN),$(TOP_LAYOUT),$(TOP_SIGNOFF_COMMIT),--block ldpc_engine=$(ENGINE_VIEWS)/ldpc_engine.lef$(comma)$(ENGINE_LAYOUT)/final.gds)
+
+	@rm -rf $(HANDOFF_DIR)/ldpc_engine $(HANDOFF_DIR)/ldpc_top $(HANDOFF_DIR)/manifest.txt
+	@$(call handoff_copy,ldpc_engine,$(ENGINE_LAYOUT),$(ENGINE_SIGNOFF_RUN))
+	@$(call handoff_copy,ldpc_top,$(TOP_LAYOUT),$(TOP_SIGNOFF_RUN))
+	@cp $(ENGINE_VIEWS)/ldpc_engine.lef $(HANDOFF_DIR)/ldpc_engine/
+
+	@echo "handoff: ldpc_engine views and netlists"
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_views,ldpc_engine,$(corner),) &&) true
+	@$(call handoff_netlists,ldpc_engine)
+
+	@echo "handoff: ldpc_top views and netlists"
+	@$(call handoff_lef,ldpc_top)
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_views,ldpc_top,$(corner),$(SRAM_LIB) $(HANDOFF_DIR)/ldpc_engine/ldpc_engine_$(call handoff_tag,$(corner)).lib) &&) true
+	@$(call handoff_netlists,ldpc_top)
+
+	@python3 scripts/handoff_manifest.py write --set $(HANDOFF_DIR) \
+	  --sources $(HANDOFF_WORK)/sources/ldpc_engine.json $(HANDOFF_WORK)/sources/ldpc_top.json \
+	  --abstract $(HANDOFF_ABSTRACT) --netlists $(HANDOFF_NETLISTS) --lef-from-views ldpc_engine \
+	  --out $(HANDOFF_DIR)/manifest.txt
+	@echo "handoff: the set is in $(HANDOFF_DIR)"
