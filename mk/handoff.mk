@@ -1,4 +1,4 @@
-# Hand-off set of both levels for chip integration
+# Hand-off set of both levels for chip integration, and its read-back check
 
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
@@ -17,7 +17,7 @@ HANDOFF_NETLISTS := flow/lib/netlists.tcl
 HANDOFF_CORNERS := slow typical fast
 handoff_tag = $(if $(filter slow,$(1)),SS,$(if $(filter typical,$(1)),TT,$(if $(filter fast,$(1)),FF)))
 
-.PHONY: handoff
+.PHONY: handoff handoff-check
 
 # The set is made from the files that make signoff judged and never runs a layout stage, so
 # the finals are checked for here rather than named as prerequisites, which would rebuild them.
@@ -80,3 +80,38 @@ handoff:
 	  --abstract $(HANDOFF_ABSTRACT) --netlists $(HANDOFF_NETLISTS) --lef-from-views ldpc_engine \
 	  --out $(HANDOFF_DIR)/manifest.txt
 	@echo "handoff: the set is in $(HANDOFF_DIR)"
+
+# Read-back
+# Every level is read in sessions of its own: the database, which must write both netlists
+# exactly, the netlist with supply pins, and at every corner in both modes the LEF and Liberty
+# with the netlist, the SDC and the SPEF. Each part goes ahead when another fails.
+HANDOFF_LEVELS ?= ldpc_engine ldpc_top
+HANDOFF_CHECK = $(HANDOFF_WORK)/check
+handoff_blocks_ldpc_top = $(HANDOFF_DIR)/ldpc_engine
+handoff_macro_lefs_ldpc_top = $(SRAM_LEF)
+handoff_macro_libs_ldpc_top = $(SRAM_LIB)
+handoff_empty_ldpc_top = fakeregfile_.*
+
+# handoff_read(level, part, mode, corner)
+handoff_read = log=$(HANDOFF_CHECK)/$(1)/$(2)$(if $(3),_$(3)_$(4)).log; \
+  env DESIGN=$(1) PART=$(2) MODE=$(3) CORNER=$(or $(4),slow) SET_DIR=$(HANDOFF_DIR)/$(1) \
+    BLOCK_SETS="$(handoff_blocks_$(1))" MACRO_LEFS="$(handoff_macro_lefs_$(1))" MACRO_LIBS="$(handoff_macro_libs_$(1))" \
+    OUT_DIR=$(HANDOFF_CHECK)/$(1) $(PNR) scripts/handoff_check.tcl > $$log 2>&1 || failed="$$failed $(1):$(2)$(if $(3),:$(3):$(4))"; \
+  grep -E '^(FAIL|database|supplies|ports|annotation):' $$log | sed -e 's/^/$(1)$(if $(3), $(3) $(4)): /' || true;
+
+handoff_gds = klayout -zz -r scripts/handoff_gds.py -rd gds=$(HANDOFF_DIR)/$(1)/$(1).gds -rd design=$(1) \
+  -rd lef=$(HANDOFF_DIR)/$(1)/$(1).lef -rd blocks="$(notdir $(handoff_blocks_$(1)))" -rd allow_empty='$(handoff_empty_$(1))' \
+  > $(HANDOFF_CHECK)/$(1)/gds.log 2>&1 || failed="$$failed $(1):gds"; \
+  grep -E '^(FAIL|gds):' $(HANDOFF_CHECK)/$(1)/gds.log | sed -e 's/^/$(1): /' || true;
+
+handoff-check:
+	@rm -rf $(HANDOFF_CHECK) && mkdir -p $(addprefix $(HANDOFF_CHECK)/,$(HANDOFF_LEVELS))
+	@failed=""; \
+	python3 scripts/handoff_manifest.py check --set $(HANDOFF_DIR) --levels $(HANDOFF_LEVELS) || failed="$$failed manifest"; \
+	$(foreach level,$(HANDOFF_LEVELS), \
+	  $(call handoff_read,$(level),database,,) \
+	  $(call handoff_read,$(level),supplies,,) \
+	  $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_read,$(level),views,$(mode),$(corner)))) \
+	  $(call handoff_gds,$(level))) \
+	if [ -n "$$failed" ]; then echo "handoff-check: FAIL:$$failed"; exit 1; fi; \
+	echo "handoff-check: every part of $(HANDOFF_LEVELS) in $(HANDOFF_DIR) read back"
