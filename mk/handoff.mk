@@ -17,7 +17,7 @@ HANDOFF_NETLISTS := flow/lib/netlists.tcl
 HANDOFF_CORNERS := slow typical fast
 handoff_tag = $(if $(filter slow,$(1)),SS,$(if $(filter typical,$(1)),TT,$(if $(filter fast,$(1)),FF)))
 
-.PHONY: handoff handoff-check
+.PHONY: handoff handoff-check handoff-check-fails
 
 # The set is made from the files that make signoff judged and never runs a layout stage, so
 # the finals are checked for here rather than named as prerequisites, which would rebuild them.
@@ -115,3 +115,62 @@ handoff-check:
 	  $(call handoff_gds,$(level))) \
 	if [ -n "$$failed" ]; then echo "handoff-check: FAIL:$$failed"; exit 1; fi; \
 	echo "handoff-check: every part of $(HANDOFF_LEVELS) in $(HANDOFF_DIR) read back"
+
+# Bad copies of the engine's part of the set, each of which the check must turn down with its
+# own message: a Liberty file taken out, the slow SPEF cut short at a net's start, with the
+# manifest made to match it so that only the annotation can catch it, and one character of the
+# functional SDC changed. The unchanged copy must pass.
+HANDOFF_FAILS ?= $(HANDOFF_WORK)/check_fails
+handoff_case = $(HANDOFF_FAILS)/$(1)
+
+# handoff_bad_copy(case)
+handoff_bad_copy = rm -rf $(call handoff_case,$(1)) && mkdir -p $(call handoff_case,$(1)) && \
+  cp -r $(HANDOFF_DIR)/manifest.txt $(HANDOFF_DIR)/ldpc_engine $(call handoff_case,$(1))/
+
+# handoff_bad_case(case, expected line, line that must not appear)
+define handoff_bad_case
+	@if $(MAKE) --no-print-directory handoff-check HANDOFF_DIR=$(call handoff_case,$(1)) HANDOFF_LEVELS=ldpc_engine \
+	    > $(HANDOFF_FAILS)/$(1).log 2>&1; then \
+	  cat $(HANDOFF_FAILS)/$(1).log; echo "handoff-check-fails: the check passed the $(1) copy"; exit 1; \
+	fi
+	@grep -E '^(ldpc_engine.*: )?FAIL' $(HANDOFF_FAILS)/$(1).log | sort -u
+	@grep -q -E '$(2)' $(HANDOFF_FAILS)/$(1).log || \
+	  { echo "handoff-check-fails: $(1) failed, but not with '$(2)', see $(HANDOFF_FAILS)/$(1).log"; exit 1; }
+	@if [ -n '$(3)' ] && grep -q -E '$(3)' $(HANDOFF_FAILS)/$(1).log; then \
+	  echo "handoff-check-fails: $(1) failed on '$(3)' too, see $(HANDOFF_FAILS)/$(1).log"; exit 1; \
+	fi
+	@echo "handoff-check-fails: $(1) failed as it must"
+endef
+
+HANDOFF_CUT_NET := 20000
+
+handoff-check-fails:
+	@$(call handoff_need,$(HANDOFF_DIR)/manifest.txt $(HANDOFF_DIR)/ldpc_engine/ldpc_engine_SS.spef,handoff)
+	@mkdir -p $(HANDOFF_FAILS)
+
+	@$(call handoff_bad_copy,unchanged)
+	@$(MAKE) --no-print-directory handoff-check HANDOFF_DIR=$(call handoff_case,unchanged) HANDOFF_LEVELS=ldpc_engine \
+	  > $(HANDOFF_FAILS)/unchanged.log 2>&1 || \
+	  { cat $(HANDOFF_FAILS)/unchanged.log; echo "handoff-check-fails: the unchanged copy failed"; exit 1; }
+	@echo "handoff-check-fails: the unchanged copy passed"
+
+	@$(call handoff_bad_copy,missing)
+	@rm $(call handoff_case,missing)/ldpc_engine/ldpc_engine_FF.lib
+	$(call handoff_bad_case,missing,^FAIL: ldpc_engine/ldpc_engine_FF.lib is missing,)
+
+	@$(call handoff_bad_copy,truncated)
+	@spef=$(call handoff_case,truncated)/ldpc_engine/ldpc_engine_SS.spef; \
+	awk '/^\*D_NET/ { net++ } net == $(HANDOFF_CUT_NET) { exit } { print }' $(HANDOFF_DIR)/ldpc_engine/ldpc_engine_SS.spef > $$spef; \
+	test "$$(grep -c '^\*D_NET' $$spef)" -eq $$(( $(HANDOFF_CUT_NET) - 1 )) || { echo "handoff-check-fails: the SPEF was not cut"; exit 1; }; \
+	size=$$(stat -c %s $$spef); digest=$$(sha256sum $$spef | cut -c1-64); \
+	awk -F '\t' -v OFS='\t' -v size=$$size -v digest=$$digest \
+	  '$$1 == "ldpc_engine/ldpc_engine_SS.spef" { $$2 = size; $$3 = digest } { print }' \
+	  $(HANDOFF_DIR)/manifest.txt > $(call handoff_case,truncated)/manifest.txt
+	$(call handoff_bad_case,truncated,^ldpc_engine func slow: FAIL: [0-9]+ drivers with loads unannotated or partially annotated by ldpc_engine_SS.spef,differs from the manifest)
+
+	@$(call handoff_bad_copy,checksum)
+	@sdc=$(call handoff_case,checksum)/ldpc_engine/ldpc_engine.func.sdc; \
+	sed -e '1s/functional mode/functional Mode/' $(HANDOFF_DIR)/ldpc_engine/ldpc_engine.func.sdc > $$sdc; \
+	! cmp -s $$sdc $(HANDOFF_DIR)/ldpc_engine/ldpc_engine.func.sdc || { echo "handoff-check-fails: the SDC was not changed"; exit 1; }
+	$(call handoff_bad_case,checksum,^FAIL: ldpc_engine/ldpc_engine.func.sdc: sha256 [0-9a-f]+ differs from the manifest,bytes$(comma) the manifest says)
+	@echo "handoff-check-fails: the check turned down every bad copy"
