@@ -17,12 +17,15 @@ Engine
 
 The engine came out at 29,617 cells, 3,444 of them flops, and 3,870.7 um2. The synthesis
 estimate, which counts wires, a clock tree and port buffers, meets 1,176 ps with 5 ps to spare,
-and timing by ideal clocks gives +61.5 ps::
+and timing by ideal clocks gives +61.5 ps (``results.txt`` of the synthesis folder)::
 
-    Note: [FLOW-040] 29617 cells, 3444 of them registers, area 3870.7; the clock of 1176 ps
-    is met with 5 ps to spare, by an estimate of the layout (wires, clock tree, buffers at the ports)
-    Note: [FLOW-046] the latest path runs from u_bank/g_row[15].value[17]$_DFF_P_/QN to
-    u_sequencer/u_address_gate/u_icg/ENA
+    cells 29617
+    registers 3444
+    area 3870.698
+    worst slack 61.5232
+
+By the estimate, the latest path runs from ``u_bank/g_row[15].value[17]`` to the enable of
+``u_sequencer/u_address_gate``.
 
 =========================  ========  =====  ========  ===========
 Unit                       Cells     Flops  um2       Plan, cells
@@ -78,6 +81,66 @@ All                       29,374   11,965
 
 The estimate meets 1,176 ps with 52 ps to spare. By ideal clocks the worst path is the 32-bit
 failed-frame counter, at -46 ps, which placement and repair must recover.
+
+Top at RTL freeze
+-----------------
+
+The netlist that the top's layouts were built from is a synthesis of the RTL as frozen at
+commit 796b0c7, against the routed engine's slow view. ``make cells`` on it (netlists of
+``build/ldpc_engine/synth`` and ``build/ldpc_top/synth``, copied before reading) gives::
+
+    u_config_pipeline                 802      401
+    u_egress                        15793     6672
+    u_ingress                       10528     4144
+    all standard cells              28850    11717
+    ldpc_engine                        16
+    fakeregfile_128x64                 64
+    SLVT cells: 48 of 28850 (0.2%, at most 35%)
+
+=======================  ================  ================  ===============
+Unit                     First synthesis   At RTL freeze     Flops at freeze
+=======================  ================  ================  ===============
+Egress buffers (16)      15,792            15,793            6,672
+Ingress buffers (16)     10,528            10,528            4,144
+Configuration pipeline   1,294             802               401
+Register file            887               882               267
+Frame counters           508               506               112
+AXI4-Lite slave          204               205               81
+Reset trees              52                48                24
+Branch clock gates       16                16                0
+Other                    93                70                16
+All                      29,374            28,850            11,717
+=======================  ================  ================  ===============
+
+The one real change is the configuration pipeline. Its 647 flops in the first synthesis are
+the core copy (139), four group registers of 123 bits and the 16 enables, so the working tree
+then had a group register for every four engines. The committed RTL has one for each half of
+the band (eight engines), which is 246 flops and 492 cells fewer. The reset tree lost its two extra
+group registers in the same way. The engine's count is the same in both.
+
+Cause of the top's size
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan gave the top's own logic as 14,000 cells with no split by unit, so the cause can only
+be found from what the units hold. The stream buffers take 26,321 of the 28,850 cells. A
+channel's buffers store 670 bits: two entries of 128 bits at ingress, and two entries of 138
+bits plus the register that keeps the last beat sent at egress. The kit's flops have an inverted
+output only, and synthesis puts an inverter behind each, as the cell count of one buffer
+shows:
+
+=========================  ========  ==========  ===========================  ==================
+Buffer (one channel)       Flops     Inverters   Head select                  Cells with gates
+=========================  ========  ==========  ===========================  ==================
+Ingress (2 x 128 bits)     259       261         128 AO32                     658
+Egress (3 x 138 bits)      417       418         138 AO332                    987
+=========================  ========  ==========  ===========================  ==================
+
+So a stored bit costs two cells and a bit of a head register three. The buffers' flops and
+inverters alone come to about 21,600 cells over 16 channels, more than the whole estimate. The
+configuration pipeline (401 flops and 401 inverters, nothing else) shows the same two cells a
+bit. The remaining units together take 2,529 cells. The specification (Area budget) now plans
+the top's own logic at 29,000 cells synthesized and 76,500 after layout, and keeps the function
+as it is.
 
 Cause and fix
 -------------
