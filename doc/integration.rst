@@ -2,11 +2,91 @@
 Capraia-LDPC integration notes
 ================================
 
-ldpc_top is delivered as a hard block of about 620 x 320 um, with its ingress
-streams on the south edge, its egress streams on the north edge and everything
-else on the west edge. The outline is a plan figure and is set again after the
-first synthesis. Ports, registers and stream formats are specified in the
-Capraia-LDPC interface.
+ldpc_top is delivered as a hard block of 667.44 x 332.64 um with its 16 engines
+(ldpc_engine) and 64 frame SRAMs inside. Its ingress streams enter on the south
+edge, its egress streams leave on the north edge, and everything else is on the
+west edge. Ports, registers and stream formats are specified in the
+Capraia-LDPC interface, and the design in the Capraia-LDPC specification.
+
+The figures below come from runs on the layouts that the whole sign-off runs
+signed off, the engine's in its run of commit 3bcd703 and the top's in its run
+of commit 2ae0544 (the rebuild of commit 6816e37 with the ECO of commit
+2ae0544), and each names its run. The release run, which will build the
+hand-off set from these layouts, has not run yet, so every figure is from the
+earlier run named.
+
+
+Hand-off set
+============
+
+``make handoff`` builds the set at both levels from the signed-off databases,
+without running a layout stage, and ``make handoff-check`` reads it back. For
+each level it holds:
+
+============================  ============================================================
+file                          contents
+============================  ============================================================
+LEVEL.odb                     final database of the signed-off layout
+LEVEL.gds                     merged GDS of the level
+LEVEL.lef                     abstract: outline, pins, obstructions
+LEVEL_SS.lib, _TT, _FF        timing view of each corner, each written in a session of its
+                              own, without the driving cell and with the engine's derates
+LEVEL.v, LEVEL.pg.v           final gate-level netlist, without and with supply pins
+LEVEL_SS.spef, _TT, _FF       parasitics at each extraction corner, from the sign-off run
+LEVEL.func.sdc, .shift.sdc    constraints of the modes func and shift
+manifest.txt                  size, checksum, commit and sign-off run of every file
+============================  ============================================================
+
+The views with the engine's derates replace those that the top's layout and
+sign-off used, which were written without derates (see Timing not covered).
+The sign-off command extracts every corner with one set of RC rules, so the
+three SPEF files of a level are the same file (the top's three were identical
+in its run of commit 2ae0544). The SRAM (fakeregfile_128x64) is not in the
+set. Its LEF, Liberty and model come from the platform, which has no layout
+for it.
+
+
+Outline, pins and layers
+========================
+
+The die is 667.44 x 332.64 um (222,017 um2). The engines stand in two rows of
+eight, 72.144 x 122.040 um each, 11.664 um apart, with a band of 79.92 um
+between the rows and 4.32 um to the die edge. Column k (0 to 7) starts at
+x = 4.32 + 83.808 k um and holds channels k (south row) and k + 8 (north row).
+
+=====  ================================================  =====  =====  ==========================
+edge   ports                                             count  layer  position (um)
+=====  ================================================  =====  =====  ==========================
+south  ing_valid, ing_ready, ing_data of channels k      2,080  M7     x = 5.32 to 75.46 in
+       and k + 8                                                       column 0, 83.808 further
+                                                                       for each column
+north  egr_valid, egr_ready, egr_data, egr_last,         2,240  M7     the same as south
+       egr_status of channels k and k + 8
+west   AXI4-Lite (98), irq, clk, axi_clk, rst_n,           138  M4,    y = 127.4 to 205.3, within
+       axi_rst_n, scan_en, scan_in, scan_out                    M6     the band
+=====  ================================================  =====  =====  ==========================
+
+Each column has 260 ingress pins on the south edge and 280 egress pins on the
+north edge, spread over the engine's width less 1 um at each side. The
+positions are those of the final DEF of the top's run of commit 2ae0544.
+
+The top routes signals on M2 to M7 and the engines on M2 to M6. The top's M7
+carries the stream wires over the engines and its straps over the whole die,
+so the chip can't route over the block below M8. M8 and M9 hold the block's
+power grid and no signals.
+
+======  ==========  ==========  ========  ==================================  ==========
+layer   direction   width (um)  pitch     positions (um)                      per rail
+======  ==========  ==========  ========  ==================================  ==========
+M9      vertical    1.6         10.8 um   VSS at x = 4.0 + 10.8 n, VDD at     62 straps
+                                          x = 7.2 + 10.8 n, full height
+M8      horizontal  1.6         10.8 um   VSS at y = 4.0 + 10.8 n, VDD at     31 straps
+                                          y = 7.2 + 10.8 n, full width
+M7      vertical    0.544       10.8 um   over the whole die
+======  ==========  ==========  ========  ==================================  ==========
+
+The 62 M9 straps of each rail are the block's supply pins. The chip's grid must
+meet them at the bumps' pitch or finer.
 
 
 Clocks
@@ -24,21 +104,47 @@ The SoC's clock generator divides clk by two to make axi_clk, and the two must
 arrive at the ports with their rising edges aligned. Inside, they are timed as
 synchronous clocks, and no path between them has a synchronizer, so the SoC
 must balance the two clocks to the block's ports like any pair of related
-clocks.
+clocks. In shift mode both clock ports run at 10 ns, in phase.
 
-The port budgets are given as external delays, input and output, on the clock
-named. Every port is timed with a BUFx2_ASAP7_75t_R driver and a 5 fF load.
+Every port budget counts from the mean clock arrival at the block's registers,
+so the chip must balance its own registers at the block's ports to that
+latency. The table gives the latency at the registers that each group of
+ports reaches, in mode func, midway between the early and late arrival (5%
+derates), as the sign-off command reports it for each register in the top's
+run of commit 2ae0544. The registers of each group were found in a read-only
+timing session on the top's final netlist and parasitics.
 
-=====================  =======  ===========
-ports                  clock    delay
-=====================  =======  ===========
-ing_*                  clk      530 ps
-egr_*                  clk      590 ps
-s_axi_*, irq           axi_clk  1,290 ps
-=====================  =======  ===========
+==============================  ========  ========================  ========================
+ports                           clock     SS: least, mean, most     FF: least, mean, most
+                                          (ps)                      (ps)
+==============================  ========  ========================  ========================
+ing_valid, ing_data             clk       737, 750, 766             418, 430, 442
+ing_ready                       clk       738, 753, 766             420, 430, 441
+egr_ready                       clk       742, 754, 767             422, 431, 441
+egr_valid, egr_data, egr_last,  clk       739, 754, 778             421, 431, 449
+egr_status
+rst_n, scan_in[0] to [15]       clk       746, 754, 755             426, 434, 435
+scan_out[0] to [15]             clk       754, 756, 759             434, 435, 437
+s_axi_* inputs, axi_rst_n,      axi_clk   754, 756, 763             396, 397, 403
+scan_in[16]
+s_axi_* outputs, irq,           axi_clk   755, 759, 760             398, 399, 402
+scan_out[16]
+all registers (the budgets'     clk       752                       431
+origin)                         axi_clk   758                       401
+==============================  ========  ========================  ========================
 
-Egress has the larger budget because the buffer manager that receives it sits
-farther away.
+The chip should therefore place the clock edge at its own registers at about
+750 ps after the block's clock ports at SS and 430 ps at FF for clk, and 760
+and 400 ps for axi_clk. ing_valid and egr_ready also reach the channel's
+branch and buffer clock gates, whose clock pins see the clock 120 to 150 ps
+before the registers (573 and 605 ps on average at SS in the session below).
+Those paths are inside the port budgets and met in the sign-off run.
+
+The session used the layout flow's own extraction, which gives the long
+wires less delay than the sign-off command's. It put the same registers about
+28 ps earlier at SS (723 ps on average at the ingress registers) and 16 ps
+earlier at FF, so a chip timed with the flow's SPEF would see that much less
+latency.
 
 
 Resets
@@ -54,77 +160,198 @@ axi_rst_n   axi_clk   4 axi_clk cycles     returns the registers and the committ
                                            an AXI transaction in progress
 ==========  ========  ===================  ==========================================
 
-Both are synchronous and active low, and each may be applied alone. At
-power-up both must be applied, in either order or together, before the first
-frame or AXI access. A sender on an ingress channel must drop its pending beat
-after rst_n and restart its frame at beat 0, because ingress frames have no
-marker. A receiver on an egress channel discards a frame that had no egr_last
-beat before rst_n. An AXI master gets no response for a transaction that
-axi_rst_n cut off. The Capraia-LDPC specification, Resets, gives what each
-reset does in full.
+Both are synchronous and active low, timed like data on their clocks (rst_n
+with the ingress budget, axi_rst_n with the AXI4-Lite budget), and each may be
+applied alone. At power-up both must be applied, in either order or together,
+before the first frame or AXI access. With rst_n sampled low at edge n the
+logic is in reset from edge n + 3, and ing_ready and egr_valid are already low
+at that edge. With rst_n sampled high at edge m, ing_ready rises after edge
+m + 3, so the first beat can be taken at edge m + 4. The AXI readies follow
+axi_rst_n by the same numbers of axi_clk edges.
+
+A sender on an ingress channel must drop its pending beat after rst_n and
+restart its frame at beat 0, because ingress frames have no marker. A receiver
+on an egress channel discards a frame that had no egr_last beat before rst_n.
+An AXI master gets no response for a transaction that axi_rst_n cut off. The
+Capraia-LDPC specification, Resets, gives what each reset does in full.
+
+The testbench applies the resets at exactly these lengths (+test=reset_core,
++test=reset_axi, +test=reset_both), and all its runs passed in the top's whole
+run of commit 2ae0544. The own check ``make reset-x`` found no control output
+unknown after reset on the RTL, synthesized and final netlists of both levels,
+on the top's layout before the ECO of commit 2ae0544.
 
 
 Scan
 ====
 
-The block has full scan with muxed scan flops and 17 chains. scan_en must be
-held at 0 in functional mode. In shift mode scan_en is high and both clocks run
-at 10 ns.
+The block has full scan with muxed scan flops and 17 chains, stitched in
+layout. scan_en must be held at 0 in functional mode. In shift mode scan_en is
+high and both clocks run at 10 ns. The RTL ties scan_out low, so scan must be
+simulated on the final netlist.
 
-=========  ========  =============================================
-chain      clock     contents
-=========  ========  =============================================
-0 to 15    clk       chain k runs through engine k and its buffers
-16         axi_clk   the register file
-=========  ========  =============================================
+=========  ========  ================================================  ==============
+chain      clock     contents                                          flops
+=========  ========  ================================================  ==============
+0 to 15    clk       chain k: channel k's registers, the shared        4,109 to 4,341
+                     registers nearest engine k, then engine k
+16         axi_clk   the register file, the AXI4-Lite slave and the      351
+                     axi_rst_n stages
+=========  ========  ================================================  ==============
 
-scan_in[k] and scan_out[k] belong to chain k. Until the chains are inserted,
-scan_out is tied low in the RTL.
+The chains hold 66,821 flops, every flop of the netlist. Chain 3 is the longest
+(4,341 flops), so a full load takes 4,341 shift cycles, 43.4 us at 10 ns.
+scan_in[k] and scan_out[k] belong to chain k. Every chain enters and leaves
+through a register at the west edge. The chain lengths and a flush of 1,024
+bits through each chain without error are from ``make scan-shift`` on the final
+netlist of the top's layout before the ECO of commit 2ae0544, which changed no
+register.
+
+Shift mode meets setup by 7.987 ns at SS and hold by 2.5 ps at FF in the top's
+whole run of commit 2ae0544, and by 8.123 ns and 11 ps in flat timing of both
+levels on the same layout. scan_en, rst_n and scan_in[0] to [15] take the
+ingress budget of 530 ps, scan_in[16] and scan_out[16] the AXI4-Lite budget.
+
+
+Port budgets
+============
+
+The budgets are external delays, input and output, on the clock named,
+counted from the mean clock arrival at the block's registers (Clocks). Every
+port is timed with a BUFx2_ASAP7_75t_R driver and a 5 fF load. The minimum
+delay is 0 for every port, so the chip must hold each input until at least the
+block's mean clock arrival.
+
+=====================================  =======  ===========
+ports                                  clock    delay
+=====================================  =======  ===========
+ing_*, rst_n, scan_en, scan_in/out     clk      530 ps
+[0] to [15]
+egr_*                                  clk      590 ps
+s_axi_*, irq, axi_rst_n,               axi_clk  1,290 ps
+scan_in/out[16]
+=====================================  =======  ===========
+
+Egress has the larger budget because the buffer manager that receives it sits
+farther away. With these budgets the top's whole run of commit 2ae0544 met
+setup by 11.7 ps at SS and hold by 2.5 ps at FF. Its fifth run (commit
+8e095fb), whose timing figures the sixth equals, names the worst setup path,
+``ing_valid[2]`` to channel 2's branch gate, and gives axi_clk 304 ps of setup
+slack at SS.
 
 
 Power
 =====
 
-The block has one supply domain and no power switches. M8 and M9 carry only
-power. The block is fed from package bumps on a 50 um pitch for each rail,
-which gives about 72 bump sites a rail over the die. In the block's own IR-drop
-analysis they are source points on the M9 straps under the bump sites. The
-static IR drop is limited to 3% of each rail, split as 1% inside an engine and
-2% at the top. Each SRAM is counted at 1.5 mW, 96 mW for the 64. This is the
-specification's figure for the analysis, not a measured one.
+The block has one supply domain and no power switches. Full load is all 16
+engines decoding and idle all engines waiting with both clocks running, with
+the activity of the testbench's +test=workload and +test=idle runs. The own
+check ``make idle-power`` gives, on the final netlists and parasitics of both
+levels (the top's layout before the ECO of commit 2ae0544):
+
+===============  ===============  ===========  ==================
+part             full load (mW)   idle (mW)    idle, of full load
+===============  ===============  ===========  ==================
+engines (16)     137.29           0.48         0.35%
+top's cells      14.39            12.48        86.8%
+SRAMs (64)       301.02           8.25         2.74%
+whole block      452.70           21.21        4.69%
+===============  ===============  ===========  ==================
+
+The top's own cells draw nearly as much idle as under load, since the clk tree
+above the branch gates, the hold buffers and leakage keep running. The SRAMs'
+figures are those of their Liberty view, about 4.7 mW each under load against
+the 1.5 mW that the specification's power budget assumes.
+
+The sign-off command's figure for the whole block is 553.33 mW at TT, in the
+top's run of commit 2ae0544. Its instance report gives the SRAMs 300.6 mW and
+the top's cells 19.9 mW. Of the rest, 16 x 8.556 mW are the engines at the
+figure of the engine's own run, and 96.0 mW equal 64 times the 1.5 mW that the
+sign-off configuration gives each SRAM on top of its Liberty.
+
+Static IR drop
+--------------
+
+The drops of the two levels add, and the specification splits the 3% of each
+rail as 1% inside an engine and 2% at the top.
+
+=============  =======  =====================  =====================  ==========================
+level          share    VDD                    VSS                    run
+=============  =======  =====================  =====================  ==========================
+engine         1%       0.17% (1.19 mV)        0.23% (1.64 mV)        engine, commit 3bcd703
+top            2%       0.93% (6.49 mV)        1.00% (7.00 mV)        top, commit 2ae0544
+both           3%       1.10%                  1.23%                  ``make ir-sum``, commit
+                                                                      8e095fb
+=============  =======  =====================  =====================  ==========================
+
+The sum is from the top's fifth run (commit 8e095fb) and the engine's run of
+commit c7beba1, whose figures equal those above. Both levels' analyses are
+static, at a supply of 0.70 V and the power of the sign-off command's power
+check (8.56 mW for an engine, 553 mW for the block). Each takes its supplies
+as ideal: the engine along its 23 M6 pin shapes a rail, the top along its 62
+M9 straps a rail. The drop from the package bumps to the M9 straps, and any
+dynamic drop, are the chip's to analyse.
 
 
-Routing layers
-==============
+Bypass loop
+===========
 
-The engines route on M1 to M6 and the top on M1 to M7. M8 and M9 above the
-block hold its power grid and no signals.
-
-
-Pins
-====
-
-=====  ==================================================  =====
-edge   ports                                               count
-=====  ==================================================  =====
-south  ing_valid, ing_ready, ing_data (channels k and k+8   2,080
-       at the x of engine column k)
-north  egr_valid, egr_ready, egr_data, egr_last,            2,240
-       egr_status (channels k and k+8 at column k)
-west   AXI4-Lite (98), irq, clk, axi_clk, rst_n,             138
-       axi_rst_n, scan_en, scan_in, scan_out
-=====  ==================================================  =====
-
-The engine columns are 78 um apart, so each column has 260 ingress pins on the
-south edge and 280 egress pins on the north edge. The west pins lie at the
-height of the band between the two engine rows, where the register file sits.
+The engine's critical loop runs from its aligned register through the 128
+lanes, the bypass select and rotator and an XOR back into the aligned
+register, in one cycle (Capraia-LDPC specification, Bypass). The constraints
+have no false or multicycle path. In the engine's whole run of commit 3bcd703
+at SS, the worst path into the aligned register comes from ``ing_data[114]``
+during the load, at +80 ps, and the worst register whose worst path is the
+loop itself, ``u_aligner.aligned[264]`` from ``aligned[251]``, has +94 ps. So
+the loop is met by at least 80 ps. A read-only session with the layout flow's
+parasitics times the loop alone at +83 ps at SS over 17 cells, and at +613 ps
+at FF. Flat timing of both levels meets every path of the hierarchy, the loop
+included, by 12 ps or more.
 
 
-Estimates
-=========
+SRAM view and what was not checked
+==================================
 
-The SRAM (fakeregfile_128x64) has a timing view at the typical corner only. The
-block's timing at the slow and fast corners on every path that starts or ends
-at an SRAM is therefore an estimate, and so is any slack of the block that such
-a path sets. No port reaches an SRAM without a register between them, so the
-port budgets above don't depend on that view.
+The SRAM has a timing view at the typical corner only, which the constraints
+derate by 10% at both corners. These rest on it and are estimates:
+
+* every path that starts or ends at an SRAM pin, in the engine's port budgets
+  for the memory ports and in the top's timing at SS and FF, with the slack of
+  any such path;
+* the SRAMs' power (301 mW of the 453 mW at full load) and with it the top's
+  IR drop;
+* the hold margin at the SRAMs' input pins, which the top repairs on its wires.
+
+No port of the block reaches an SRAM without a register between them, so the
+port budgets don't depend on that view. The SRAM has no layout of its own, so
+LVS and DRC treat it as a black box with the pins of its LEF. The router
+warned that at 5 SRAM pins no wire ends half a width inside the pin, and the
+sign-off run's LVS, which passed, is the only check of those joins.
+
+Timing not covered
+------------------
+
+The engine's Liberty views were written without derates, and the top's
+derates leave a view's setup and hold arcs alone, so the top's sign-off slack
+at the engine's inputs is optimistic by up to about 40 ps. Flat timing of both
+levels is the figure that counts there, and it meets every session (commit
+2ae0544). The hand-off views are written with the engine's derates, and the
+top's timing against them has not been run.
+
+Not checked
+-----------
+
+* The hand-off set has not been built or read back.
+* ``make reset-x``, ``make scan-shift`` and ``make idle-power`` last ran on the
+  top's layout before the ECO of commit 2ae0544, which swapped one inverter for
+  the SLVT cell of its footprint.
+* Only scan shift is timed. No capture mode is constrained, and no test pattern
+  was generated or simulated.
+* The kit has no antenna rules and no LVS deck. LVS traced the GDS's metal and
+  vias to the cells' pins, and the DRC deck ran on 456 of the die's 2,278
+  windows, with 380,071 markers in 14 rules that stock blocks break too left
+  unjudged.
+* Power leaves out glitches, because its activity comes from a run without cell
+  delays.
+* IR drop is static only, with ideal supplies at the block's straps.
+* The shift mode was not searched for clock-domain crossings.
