@@ -19,22 +19,26 @@ earlier run named.
 Hand-off set
 ============
 
-``make handoff`` builds the set at both levels from the signed-off databases,
-without running a layout stage, and ``make handoff-check`` reads it back. For
-each level it holds:
+``make handoff`` builds the set at both levels from the databases that the
+sign-off runs judged, without running a layout stage. ``make handoff-check``
+reads it back: each database, the netlist with supply pins, the LEF and
+Liberty of every corner in both modes with the netlist, SDC and SPEF, the GDS,
+and every file against the manifest. For each level the set holds:
 
 ============================  ============================================================
 file                          contents
 ============================  ============================================================
 LEVEL.odb                     final database of the signed-off layout
 LEVEL.gds                     merged GDS of the level
-LEVEL.lef                     abstract: outline, pins, obstructions
+LEVEL.lef                     abstract: outline, pins, obstructions (the engine's from its
+                              views)
 LEVEL_SS.lib, _TT, _FF        timing view of each corner, each written in a session of its
                               own, without the driving cell and with the engine's derates
-LEVEL.v, LEVEL.pg.v           final gate-level netlist, without and with supply pins
+LEVEL.v, LEVEL.pwr.v          final gate-level netlist, without and with supply pins
 LEVEL_SS.spef, _TT, _FF       parasitics at each extraction corner, from the sign-off run
 LEVEL.func.sdc, .shift.sdc    constraints of the modes func and shift
-manifest.txt                  size, checksum, commit and sign-off run of every file
+manifest.txt                  size, sha256, commit, sign-off run and generator of every
+                              file
 ============================  ============================================================
 
 The views with the engine's derates replace those that the top's layout and
