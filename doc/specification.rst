@@ -342,7 +342,10 @@ registers, so neither side sees a combinational path through it. The buffer's
 ready takes into account the pop of the same edge, which makes its flow-control
 loop one cycle long. Two entries are then enough to move one beat every cycle
 while the far side is ready. The engine's own ing_ready and egr_valid also come
-from registers.
+from registers. The egress buffer has a third register, which keeps the beat of
+every transfer, because the port must go on showing the last beat sent while
+egr_valid is low, also after a reset has withdrawn a beat that was offered but
+not taken.
 
 
 Configuration
