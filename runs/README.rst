@@ -22,6 +22,7 @@ Record              Level   Run                          Stage reached          
 synth_first         engine  first synthesis              synthesis                +0.062    0        not timed  not run   not run     3,870.7
 synth_first         top     first synthesis              synthesis                -0.046    not run  not timed  not run   not run     4,746.5
 ldpc_engine_place   engine  first placement              detailed placement       +0.112    0        -0.007     not run   not run     4,257 (1)
+                                                                                                     (2)
 ldpc_top_place      top     run 4, trial netlist         detailed placement       -0.058    -0.135   -0.008     not run   not run     not kept
                                                                                                      (2)                              (3)
 ldpc_engine_route   engine  rebuild on 1a1fab9           GDS and views            +0.038    0        +0.011     0         0           4,588.7
