@@ -28,7 +28,10 @@ set crossing_layers M6-M7
 set tree_skew 25
 set hold_margin 10
 set hold_buffer_percent 50
-set sram_clock_buffer BUFx6f_ASAP7_75t_R
+# Each SRAM's own buffer drives the 50 fF of its two clock pins. A BUFx6f took 40 ps there
+# at the fast corner, and the SRAMs' inputs then lacked about 11 ps of hold against the
+# engine's registers that write them; a BUFx12f takes about 27 ps.
+set sram_clock_buffer BUFx12f_ASAP7_75t_R
 set sram_root_buffer BUFx12_ASAP7_75t_R
 set axi_delay_buffer BUFx2_ASAP7_75t_R
 
