@@ -13,7 +13,7 @@ file mkdir $views_dir
 if {$view eq "lef"} {
   read_db $::env(DESIGN_ODB)
 
-  # The parent routes over the block on M7 only, so M1 to M6 are closed over the whole
+  # The engine's parent routes over it on M7 only, so M1 to M6 are closed over the whole
   # block. The obstructions live in this session only.
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -27,7 +27,9 @@ if {$view eq "lef"} {
   # Timing model of one corner, with only that corner's libraries loaded, on the block's
   # extracted wires and its built clock tree. Scan enable is left free, so that the model
   # has the scan arcs that the parent's shift mode times.
-  read_kit_corners [list $view]
+  # A parent level reads its blocks' and macros' views of this corner too (VIEW_LIBS).
+  set block_libs [expr {[info exists ::env(VIEW_LIBS)] ? $::env(VIEW_LIBS) : {}}]
+  read_kit_corners [list $view] [dict create $view $block_libs]
   read_db $::env(DESIGN_ODB)
   read_constraints_with_tree $::env(SDC_FILES)
   unset_case_analysis [get_ports scan_en]
