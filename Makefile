@@ -42,17 +42,3 @@ endef
 
 include tools/tools.mk
 include $(sort $(wildcard mk/*.mk))
-
-# Everything CI runs, in order
-.PHONY: ci
-ci:
-	signoff lock
-	$(MAKE) signoff-function
-	$(MAKE) model-check
-	$(MAKE) synth-engine
-	$(MAKE) $(CI_LAYOUT_TARGETS)
-	$(MAKE) equiv-engine
-	$(MAKE) synth-top
-	$(MAKE) early
-	$(MAKE) $(CI_LAYOUT_CHECKS)
-	$(MAKE) cells
