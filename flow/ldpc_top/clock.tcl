@@ -81,18 +81,22 @@ set_propagated_clock [all_clocks]
 # The tree builder balances each clock on its own, and axi_clk's small tree came out 485 ps
 # ahead of clk's, which the engines' insertion delay makes long. The two clocks meet between
 # the register file and the configuration pipeline and frame counters, so buffers go in at
-# axi_clk's root until its mean register arrival at the slow corner is that of clk.
+# axi_clk's root until its mean register arrival at the fast corner is within half the skew
+# bound of clk's. Balanced at the slow corner, the small buffers left axi_clk 27 ps ahead at
+# the fast corner, and the register file's writes into the configuration pipeline lacked
+# about 40 ps of hold. Balanced at the fast corner, axi_clk comes about 45 ps behind clk
+# at the slow corner, where those paths kept over 150 ps of setup at global route.
 estimate_parasitics -placement
 set axi_pin [[$block findBTerm axi_clk] getBBox]
 set axi_location [list [expr {double([$axi_pin xMax]) / $units + 2.0}] [expr {double([$axi_pin yMin]) / $units}]]
 set delay_buffers 0
-while {[mean_clock_arrival clk slow] - [mean_clock_arrival axi_clk slow] > $tree_skew / 2.0} {
+while {[mean_clock_arrival clk fast] - [mean_clock_arrival axi_clk fast] > $tree_skew / 2.0} {
   set delay [insert_buffer -buffer_cell $axi_delay_buffer -net [get_nets axi_clk] -location $axi_location \
     -buffer_name axi_clk_delay -net_name axi_clk_delay]
   set_dont_touch $delay
   estimate_parasitics -placement
   if {[incr delay_buffers] > 100} {
-    fail "axi_clk is still [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axi_clk slow]}] ps ahead of clk after 100 buffers"
+    fail "axi_clk is still [expr {[mean_clock_arrival clk fast] - [mean_clock_arrival axi_clk fast]}] ps ahead of clk after 100 buffers"
   }
 }
 puts [format "axi_clk: %d buffers at the root; mean arrivals clk %.1f and axi_clk %.1f ps at the slow corner, %.1f and %.1f at the fast" \
