@@ -65,7 +65,7 @@ set_kit_dont_use
 
 # Hold delay cells
 # The platform bars the kit's delay cells (HB1xp67 to HB4xp67) with the rest of its *xp*
-# cells, so hold repair strung BUFx2 and BUFx4 in chains of up to nine. One HB4xp67 gives
+# cells, so hold repair strung BUFx2 and BUFx4 in chains of up to twelve. One HB4xp67 gives
 # about the delay of three BUFx2 at the fast corner in 1.4 times the area of one. The RVT
 # ones are freed, for the repair to pick from.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
