@@ -212,6 +212,80 @@ with ``scan_en`` free as well (9,962 ends, the scan enable tree 2.4 ns late), an
 2,016 buffers, added 4,404 and resized 50,412 cells, which the comment on
 ``repair_hold_both_modes`` does not intend.
 
+Fixes at the clock tree and global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every run below started from the copied placement (``2_place.odb``) and ran the clock stage
+and global route only, with the copied engine views, in a scratch folder, one run at a time.
+The first row is the flow of commit 72ac1ce on that placement, whose tree stage reproduces
+the build's figures exactly. Setup and hold are the stage figures at global route, and the
+edges are the gcell edges over the adjusted capacity after repair (every one with free
+tracks, so none overflows).
+
+====================================================  ===================  ===========================  ======  ==========  =========  =====
+Run                                                   Tree: buffers (um2)  Global route: buffers (um2)  Cells   Setup (ns)  Hold (ns)  Edges
+====================================================  ===================  ===========================  ======  ==========  =========  =====
+Flow of commit 72ac1ce                                13,048 (1,073.0)     20,890 (1,710.1)             76,343  0.034       0.010      214
+Delay cells freed (commit 2505958)                    10,128 (795.8)       14,728 (1,095.9)             67,386  0.031       0.010      25
+SRAM clocks on BUFx12f (commit c4464b6)               8,806 (696.5)        12,332 (925.9)               65,178  0.018       0.010      23
+axi_clk balanced at the fast corner (commit d3d7a96)  8,442 (671.3)        11,791 (884.7)               64,898  0.020       0.010      24
+Tried: ingress spare gates moved up                   12,914 (1,001.0)     18,675 (1,373.6)             72,125  0.015       0.010      113
+Trial: repair of missed ends only                     7,426 (597.8)        7,745 (616.2)                60,965  0.034       0.010      22
+====================================================  ===================  ===========================  ======  ==========  =========  =====
+
+The platform bars the kit's delay cells (HB1xp67 to HB4xp67) along with its other ``*xp*``
+cells. With the RVT ones freed, the repair takes them for most of its work (at global route
+4,826 HB1xp67, 4,284 HB3xp67, 2,403 HB2xp67 and 1,032 HB4xp67 against 2,180 BUFx2). An
+HB4xp67 gives about 40 ps at the fast corner in the area of a BUFx4, where a BUFx2 gives
+11 to 15 ps. The stream ports went from 9,448 buffers to 4,161 for about 2,080 ends in both runs.
+
+A BUFx12f drives the SRAM's two clock pins in about 27 ps where the BUFx6f took 40. The
+SRAM pins then took 2,103 buffers at global route instead of 4,122. The worst setup path at
+global route is ``ing_valid[2]`` into its branch gate in that run (+17.9 ps), a path that the
+SRAM clocks do not reach.
+
+Balanced at the slow corner, axi_clk's root buffers left it 27 ps ahead of clk at the fast
+corner. Balanced at the fast corner (21 buffers instead of 19), it is 45 ps behind clk at the
+slow corner (785.8 against 741.1 ps). The crossing from the register file into the
+configuration pipeline then took 318 buffers instead of 388, and ``scan_en`` into the AXI
+registers 63 more. The setup of axi_clk's paths into clk at the slow corner rose from +48.4
+to +168.7 ps at global route, since fewer hold buffers stand on them. The rest of the
+difference in the totals is the spread between runs: the SRAM pins and the engine outputs,
+which axi_clk does not reach, moved by about 400 buffers.
+
+Moving each ingress spare gate's clock pin one buffer up its branch clocked the spare
+registers earlier, and their ports took 2,685 buffers at the tree instead of 4,134. The
+extra load slowed whole branches, though: the SRAMs' capture clock went from 413 to 456 ps
+and the egress registers' from 450 to 489 ps, and the total rose. It was not kept.
+
+The last row is a trial only, beside the first two fixes: the same flow with the hold
+repair told to keep nothing in hand at ends that already meet the margin, through the
+router's option of its own for that. The global-route repair then added 319 buffers instead of 3,550, and
+the tree's repair 7,426 instead of 8,806. The option would go into ``tools/`` and
+``repair_hold_both_modes``. Whether the slack kept in hand now is what holds sign-off's hold
+at +2.5 ps after detailed routing was not checked.
+
+What remains at global route after the three fixes, as counted on the run of commit d3d7a96:
+
+========================================  =======  =====  ==============================================================
+Class                                     Buffers  Need   Cause
+========================================  =======  =====  ==============================================================
+Stream ports                              4,135    18.3   derates between the reference register and the spare registers
+Scan hops                                 2,704    2.2    clocks of different branches
+Engine outputs into top registers         1,882    0.4    padding at global route (661 at the tree)
+SRAM pins                                 1,842    5.1    padding at global route (1,452 at the tree)
+Register file and configuration pipeline  780      23.8   the crossing, the AXI4-Lite ports and scan_en
+Between top registers                     391      -20.9  padding at global route (223 at the tree)
+========================================  =======  =====  ==============================================================
+
+The stream ports stay because their budgets count from the mean arrival, and the one way
+tried here to clock the port registers earlier slowed their branches. The padding at global
+route stays until the repair is told to leave ends that meet the margin alone.
+
+Not run: detailed route, ECO, extraction and sign-off of a layout with the delay cells, and
+the own checks on it (the simulator's models of the HB cells included). Every run here used
+the engine's views without derates, and the rewritten views will move the engine classes.
+
 Power grid
 ----------
 
@@ -260,12 +334,13 @@ their guides cleared those. The route stage does both and fails if any marker is
 
 Open items and notes, worst first:
 
-- Hold repair added about 23,200 buffers. Each input port has a minimum delay of 0 from the
-  mean arrival, and with a clk tree of 760 ps the 5% derates on the reference register and
-  on the capturing register, in different branches, cost about 75 ps at each corner, so an
-  ingress input needs well over 100 ps of delay at the fast corner. At the fast corner the
-  top's branch registers also come after the engine's registers, so every engine-to-top
-  path needs hold buffers too.
+- Hold repair added 20,869 buffers to the present layout (1,706.7 um2), 9,452 of them on
+  the ingress data ports, whose budgets count from the mean clock arrival. With the delay
+  cells freed, the SRAM clocks on BUFx12f and axi_clk balanced at the fast corner the flow
+  adds 11,791 through global route
+  (see Hold buffers by cause). Most of the rest is the global-route repair padding ends
+  that already meet the margin, and the derates between the reference register and the
+  port registers.
 - The branch gate's enable takes ``ing_valid`` (and ``egr_ready`` at the buffers' gates)
   straight from the port, with the gate about 300 ps above the registers that the port
   budget counts from. In an earlier run of this flow they missed by 15 to 50 ps. On the last
