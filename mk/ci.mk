@@ -45,9 +45,11 @@ ci_make = $(MAKE) --no-print-directory -j1 THREADS=$(1) $(2)
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
 	@$(MAKE) --no-print-directory -j $(CI_LANES) --output-sync=target ci-parts
-	@failed=$$(cd $(CI_LOGS) && ls *.failed 2>/dev/null | sed 's/\.failed$$//'); \
-	if [ -n "$$failed" ]; then echo "ci: failed:" $$failed; exit 1; fi
-	@echo "ci: every part passed"
+	@cd $(CI_LOGS) && parts=$$(ls *.log | wc -l) && failed=$$(ls *.failed 2>/dev/null | sed 's/\.failed$$//'); \
+	count=$$(echo $$failed | wc -w); \
+	if [ $$count != 0 ]; then echo "ci: failed:" $$failed; fi; \
+	echo "ci: $$((parts - count)) passed, $$count failed"; \
+	[ $$count = 0 ]
 
 ci-parts: ci-top-function ci-engine-function ci-engine-early
 
