@@ -221,7 +221,8 @@ scan-shift-fails: cell-models
 # window's end, writes the toggles of that window alone. Power is at the typical corner: each
 # engine on its own netlist with its extracted parasitics, and the top's own cells and SRAMs on
 # the top's netlist with the top's. The SRAMs' power comes from their Liberty, which has
-# internal power on every pin and leakage.
+# internal power on every pin and leakage. The limit is on standard-cell power, the engines and
+# the top's own cells, so the SRAMs are left out of the ratio and only printed beside it.
 IDLE_POWER ?= $(OWN_CHECKS)/idle_power
 IDLE_LIMIT_PCT := 15
 IDLE_RUN ?= idle
@@ -241,7 +242,7 @@ IDLE_POWER_ENGINES ?= 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15
 
 # power_activity(testbench run, activity name)
 define power_activity
-	$(call own_sim,$(notdir $(IDLE_POWER))/$(2),$(POWER_BENCH),ldpc_top_tb,+test=$(1) +period_ns=$(BENCH_PERIOD),netlist,tb)
+	$(call own_sim,$(patsubst $(OWN_CHECKS)/%,%,$(IDLE_POWER))/$(2),$(POWER_BENCH),ldpc_top_tb,+test=$(1) +period_ns=$(BENCH_PERIOD),netlist,tb)
 	@log=$(IDLE_POWER)/$(2).log; \
 	from=$$(sed -n 's/^FIGURE $(1)_from_ns //p' $$log); to=$$(sed -n 's/^FIGURE $(1)_to_ns //p' $$log); \
 	[ -n "$$from" ] && [ -n "$$to" ] && [ "$$to" -gt "$$from" ] || { echo "$(2): no window in $$log"; exit 1; }; \
@@ -272,7 +273,9 @@ endef
 
 .PHONY: idle-power idle-power-fails
 
+# The simulator's runs write under OWN_CHECKS, and the activity is read back from IDLE_POWER.
 idle-power: cell-models
+	@case "$(IDLE_POWER)" in "$(OWN_CHECKS)"/*) ;; *) echo "idle-power: IDLE_POWER ($(IDLE_POWER)) must lie in OWN_CHECKS ($(OWN_CHECKS))"; exit 1 ;; esac
 	$(call need_file,$(ENGINE_POWER_NETLIST),finish-engine)
 	$(call need_file,$(ENGINE_POWER_SPEF),finish-engine)
 	$(call need_file,$(ENGINE_VIEWS)/ldpc_engine_TT.lib,views-engine)
@@ -286,17 +289,20 @@ idle-power: cell-models
 	python3 scripts/idle_power_report.py --engines $(IDLE_POWER)/engines.parts --top $(IDLE_POWER)/top.parts \
 	  --limit-pct $(IDLE_LIMIT_PCT) --report $(IDLE_POWER)/report.txt
 	@cat $(IDLE_POWER)/report.txt
-	@grep -q '^idle power: ' $(IDLE_POWER)/report.txt || { echo "idle-power: no ratio in $(IDLE_POWER)/report.txt"; exit 1; }
+	@grep -q '^idle power: .* in standard cells' $(IDLE_POWER)/report.txt && grep -q '^FIGURE idle_power_pct ' $(IDLE_POWER)/report.txt || \
+	  { echo "idle-power: no standard-cell ratio in $(IDLE_POWER)/report.txt"; exit 1; }
 	@! grep -q '^FAIL' $(IDLE_POWER)/report.txt
 
-# Bad inputs: the workload's activity in place of the idle run's, which must fail on the ratio.
-# Then the top's activity of that run with one SRAM's write data taken out, first from the
-# idle file, which leaves 64 pins without activity, and then from the workload file, which
-# would leave them with the idle file's. Last, the engine's parasitics with the hundredth net's
-# wires taken out, which leave a driver with loads unannotated. When the check counted the
-# engines alone, a netlist copy with the engine's root clock gate held open still passed
-# (4.1% on engine 0), because the leaf gates stop most registers, and one with every gate held
-# open failed the workload run itself, because the leaf gates make the register loads.
+# Bad inputs: first two parts files of tests/cases, one whose standard cells idle at 25% of full
+# load while the SRAMs bring the whole top to 1.9%, which must fail on the ratio, and one
+# without the SRAMs' line. Then the workload's activity in place of the idle run's, which must
+# fail on the ratio. Then the top's activity of that run with one SRAM's write data taken out,
+# first from the idle file, which leaves 64 pins without activity, and then from the workload
+# file, which would leave them with the idle file's. Last, the engine's parasitics with the
+# hundredth net's wires taken out, which leave a driver with loads unannotated. When the check
+# counted the engines alone, a netlist copy with the engine's root clock gate held open still
+# passed (4.1% on engine 0), because the leaf gates stop most registers, and one with every gate
+# held open failed the workload run itself, because the leaf gates make the register loads.
 IDLE_POWER_BAD := $(OWN_CHECKS)/idle_power_fails
 
 # activity_gap(run, expected line)
@@ -315,15 +321,35 @@ define activity_gap
 	@echo "idle-power-fails: the analysis turned down $(1) activity with a gap, as it must"
 endef
 
+IDLE_POWER_CASES := tests/cases/idle_power_report
+IDLE_REPORT_BAD := $(OWN_CHECKS)/idle_power_report_fails
+
 idle-power-fails: cell-models
+	@rm -rf $(IDLE_REPORT_BAD) && mkdir -p $(IDLE_REPORT_BAD)
+	python3 scripts/idle_power_report.py --engines $(IDLE_POWER_CASES)/engines.parts --top $(IDLE_POWER_CASES)/top.parts \
+	  --limit-pct $(IDLE_LIMIT_PCT) --report $(IDLE_REPORT_BAD)/cells_over.txt
+	@cat $(IDLE_REPORT_BAD)/cells_over.txt
+	@grep -q '^idle power: 25.00% of full load in standard cells' $(IDLE_REPORT_BAD)/cells_over.txt && \
+	  grep -q '^with SRAMs: 1.89% ' $(IDLE_REPORT_BAD)/cells_over.txt && \
+	  grep -q '^FAIL: idle power above the limit' $(IDLE_REPORT_BAD)/cells_over.txt || \
+	  { echo "idle-power-fails: the report passed standard cells at 25% of full load"; exit 1; }
+	@echo "idle-power-fails: the report turned down standard cells at 25% of full load, as it must"
+	@if python3 scripts/idle_power_report.py --engines $(IDLE_POWER_CASES)/engines.parts --top $(IDLE_POWER_CASES)/top_no_srams.parts \
+	    --limit-pct $(IDLE_LIMIT_PCT) --report $(IDLE_REPORT_BAD)/no_srams.txt > $(IDLE_REPORT_BAD)/no_srams.log 2>&1; then \
+	  echo "idle-power-fails: the report took parts without the SRAMs"; exit 1; \
+	fi
+	@grep 'has no idle and workload power of srams' $(IDLE_REPORT_BAD)/no_srams.log || \
+	  { cat $(IDLE_REPORT_BAD)/no_srams.log; echo "idle-power-fails: the report failed, but not on the missing SRAMs"; exit 1; }
+	@echo "idle-power-fails: the report turned down parts without the SRAMs, as it must"
 	@mkdir -p $(OWN_CHECKS)
 	@if $(MAKE) --no-print-directory idle-power IDLE_POWER=$(IDLE_POWER_BAD) IDLE_POWER_ENGINES=0 \
 	    IDLE_RUN=workload > $(IDLE_POWER_BAD).log 2>&1; then \
 	  tail -5 $(IDLE_POWER_BAD).log; echo "idle-power-fails: the check passed a bad input"; exit 1; \
 	fi
 	@cat $(IDLE_POWER_BAD)/report.txt 2>/dev/null || { tail -20 $(IDLE_POWER_BAD).log; exit 1; }
-	@grep -q '^FAIL: idle power above the limit' $(IDLE_POWER_BAD)/report.txt || \
-	  { echo "idle-power-fails: the check failed, but not on the ratio, see $(IDLE_POWER_BAD).log"; exit 1; }
+	@grep -q '^idle power: .* in standard cells' $(IDLE_POWER_BAD)/report.txt && \
+	  grep -q '^FAIL: idle power above the limit' $(IDLE_POWER_BAD)/report.txt || \
+	  { echo "idle-power-fails: the check failed, but not on the standard-cell ratio, see $(IDLE_POWER_BAD).log"; exit 1; }
 	@echo "idle-power-fails: the check turned down a full-load idle run, as it must"
 	$(call activity_gap,idle,leaves 64 pins on nets without activity)
 	$(call activity_gap,workload,annotates [0-9]+ pins$(comma) 64 fewer than an earlier file)

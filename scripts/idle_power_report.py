@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Idle power of the whole top as a share of full load, from the parts that the power
-analysis of each level wrote."""
+"""Standard-cell power of the top at idle as a share of full load, from the parts that the
+power analysis of each level wrote."""
 
 import argparse
 import math
@@ -76,16 +76,23 @@ def main():
     top_idle, top_load = both_runs(top_parts, "top_cells", args.top)
     sram_idle, sram_load = both_runs(top_parts, "srams", args.top)
     view_idle, view_load = both_runs(top_parts, "engine_views", args.top, draws=False)
+    cell_idle = engine_idle + top_idle
+    cell_load = engine_load + top_load
+    whole_idle = cell_idle + sram_idle
+    whole_load = cell_load + sram_load
+    # The SRAMs stay out of the limit's ratio, because the limit is on standard-cell power and
+    # the SRAMs' share of full load would hide the cells' idle power.
+    ratio_pct = 100 * cell_idle / cell_load
+    whole_pct = 100 * whole_idle / whole_load
     rows = [
         (f"engines ({len(engines)})", engine_idle, engine_load),
         ("top cells", top_idle, top_load),
+        ("std cells", cell_idle, cell_load),
         (f"SRAMs ({srams})", sram_idle, sram_load),
+        ("whole top", whole_idle, whole_load),
     ]
-    idle_sum = sum(row[1] for row in rows)
-    load_sum = sum(row[2] for row in rows)
-    ratio_pct = 100 * idle_sum / load_sum
     lines.append(f"{'part':<12} {'idle mW':>10} {'load mW':>10} {'ratio':>8}")
-    for name, idle, load in rows + [("whole top", idle_sum, load_sum)]:
+    for name, idle, load in rows:
         lines.append(f"{name:<12} {idle * 1e3:10.5f} {load * 1e3:10.5f} {100 * idle / load:7.2f}%")
     lines.append(f"engine views at the top: {view_idle * 1e3:.5f} mW idle, {view_load * 1e3:.5f} mW under load, not counted")
     lines.append(f"parasitics: {engine_parasitics} (engines), {top_parasitics} (top)")
@@ -93,17 +100,19 @@ def main():
 
     figures = [
         ("idle_power_pct", f"{ratio_pct:.2f}"),
-        ("idle_power_mw", f"{idle_sum * 1e3:.4f}"),
-        ("load_power_mw", f"{load_sum * 1e3:.4f}"),
+        ("idle_power_mw", f"{cell_idle * 1e3:.4f}"),
+        ("load_power_mw", f"{cell_load * 1e3:.4f}"),
         ("idle_power_engines_mw", f"{engine_idle * 1e3:.4f}"),
         ("load_power_engines_mw", f"{engine_load * 1e3:.4f}"),
         ("idle_power_top_cells_mw", f"{top_idle * 1e3:.4f}"),
         ("load_power_top_cells_mw", f"{top_load * 1e3:.4f}"),
         ("idle_power_srams_mw", f"{sram_idle * 1e3:.4f}"),
         ("load_power_srams_mw", f"{sram_load * 1e3:.4f}"),
+        ("idle_power_with_srams_pct", f"{whole_pct:.2f}"),
     ]
     lines += [f"FIGURE {name} {value}" for name, value in figures]
-    lines.append(f"idle power: {ratio_pct:.2f}% of full load over the whole top, at most {args.limit_pct:g}%")
+    lines.append(f"with SRAMs: {whole_pct:.2f}% of full load over the whole top, for information only")
+    lines.append(f"idle power: {ratio_pct:.2f}% of full load in standard cells, at most {args.limit_pct:g}%")
 
     # Every verdict that keeps this from being the check's result
     if ratio_pct > args.limit_pct:
