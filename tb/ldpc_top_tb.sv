@@ -554,6 +554,9 @@ module ldpc_top_tb;
     edge_index = cycle + 1;
     core_reset_at_edge = !rst_n;
     core_in_reset = !core_reset_history[CORE_RESET_DEPTH - 1];
+`ifdef GATE_CHECK
+    gate_expect(edge_index);
+`endif
 
     for (int k = 0; k < CHANNELS; k++) begin
       data = egr_data[128 * k +: 128];
@@ -844,6 +847,71 @@ module ldpc_top_tb;
       finish_run();
     end
   end
+
+`ifdef GATE_CHECK
+  // Clock gates
+  // The gated clocks are read inside the design, whose netlists have other names, so this part
+  // is built for RTL runs alone, with +define+GATE_CHECK.
+  // A gate closes at the first edge after the last work, since its enable terms are ports and
+  // registers. After a reset the flops behind the gate need one edge more to leave it.
+  localparam int GATE_CLOSE_EDGES = 1;
+
+  logic [CHANNELS-1:0] root_clock;
+  logic [CHANNELS-1:0] branch_clock;
+  bit root_must_open [CHANNELS];
+  bit branch_must_open [CHANNELS];
+  int gate_work_edge [CHANNELS];
+  int gate_edge = 0;
+  int gate_late_edges = 0;
+
+  for (genvar k = 0; k < CHANNELS; k++) begin : g_gate_probe
+    assign root_clock[k] = dut.g_channel[k].u_engine.engine_clk;
+    assign branch_clock[k] = dut.g_channel[k].branch_clk;
+  end
+
+  // What the coming edge must do, from the ports alone. The engine holds a frame from the edge
+  // after its first beat was taken at the port until its egress has begun at the port, since
+  // the egress buffer has two entries.
+  task automatic gate_expect(int edge_index);
+    bit held;
+    for (int k = 0; k < CHANNELS; k++) begin
+      held = ingress_beat[k] > 0 || expected_queue[k].size() > 1 ||
+             (expected_queue[k].size() == 1 && egress_beat[k] == 0);
+      root_must_open[k] = core_in_reset || held;
+      branch_must_open[k] = root_must_open[k] || ing_valid[k] || egr_valid[k];
+      if (core_reset_at_edge || branch_must_open[k] || expected_queue[k].size() > 0 || !checks_enabled) begin
+        gate_work_edge[k] = edge_index;
+      end
+    end
+    gate_edge = edge_index;
+  endtask
+
+  // A gated clock is high in the high phase exactly when the gate passed the edge.
+  always begin
+    int late;
+    @(posedge clk);
+    #(half_period / 2.0);
+    if (checks_enabled && gate_edge == cycle) begin
+      for (int k = 0; k < CHANNELS; k++) begin
+        if (root_must_open[k] && root_clock[k] !== 1'b1) begin
+          fail($sformatf("channel %0d: engine's root clock gate closed at edge %0d while the engine holds a frame or is in reset",
+                         k, cycle));
+        end
+        if (branch_must_open[k] && branch_clock[k] !== 1'b1) begin
+          fail($sformatf("channel %0d: branch clock gate closed at edge %0d with work on the channel or in reset", k, cycle));
+        end
+        if (root_clock[k] !== 1'b0 || branch_clock[k] !== 1'b0) begin
+          late = cycle - gate_work_edge[k];
+          if (late > gate_late_edges) gate_late_edges = late;
+          if (late > GATE_CLOSE_EDGES) begin
+            fail($sformatf("channel %0d: %s clock gate open at edge %0d, %0d edges after the channel's last work (at most %0d)",
+                           k, root_clock[k] !== 1'b0 ? "engine's root" : "branch", cycle, late, GATE_CLOSE_EDGES));
+          end
+        end
+      end
+    end
+  end
+`endif
 
   // AXI monitor
   logic [31:0] axi_reset_history = '1;
@@ -1419,6 +1487,9 @@ module ldpc_top_tb;
     endcase
 
     $display("%0d frames delivered in %0d cycles", frames_delivered, cycle);
+`ifdef GATE_CHECK
+    $display("clock gates open at most %0d edges after a channel's last work", gate_late_edges);
+`endif
     finish_run();
   end
 
