@@ -21,9 +21,14 @@ proc need_file {path} {
   }
 }
 
+# Time so far and the session's peak memory
 proc step {name} {
   global started
-  puts "---- $name ([expr {[clock seconds] - $started}] s)"
+  set peak ?
+  set channel [open /proc/self/status r]
+  regexp -line {^VmHWM:\s+(\d+) kB} [read $channel] -> peak
+  close $channel
+  puts "---- $name ([expr {[clock seconds] - $started}] s, peak $peak kB)"
 }
 
 # Runs a command and counts the warnings and errors that it prints
@@ -170,8 +175,9 @@ foreach {check delay} {setup max hold min} {
 # Every path through a boundary pin passes a leaf pin on its far side, the block's own loads
 # of an input and the parent's loads of an output, and every path through such a load crossed
 # the boundary. The worst path through the boundary therefore passes the far-side load of
-# least slack. The timer's slack of each load finds the candidates; the paths through the
-# worst few give the figure. Clock pins are left out: clock paths are judged at the flops.
+# least slack. The timer's slack of each load finds the candidates, and the worst path
+# through any of the worst few gives the figure. Clock pins are left out: clock paths are
+# judged at the flops.
 # A search of paths through all boundary pins at once ran past 25 minutes and 36 GB here.
 proc boundary_loads {instances} {
   set loads {}
@@ -203,6 +209,15 @@ proc boundary_loads {instances} {
   return $loads
 }
 
+# Appends a path that a search found to a report, as report_checks would print it
+proc report_path {path file} {
+  set options {-format full_clock_expanded -digits 3}
+  sta::parse_report_path_options report_checks options full 0
+  sta::redirect_file_append_begin $file
+  sta::report_path_ends [list $path]
+  sta::redirect_file_end
+}
+
 if {[llength $instances] > 0} {
   step "block boundaries"
   set boundary [get_pins -of_objects $instances]
@@ -212,6 +227,7 @@ if {[llength $instances] > 0} {
     fault "no boundary pins or no loads beyond them found"
   }
   foreach {check delay property} {setup max slack_max hold min slack_min} {
+    step "$check: far-side loads by slack"
     set ranked {}
     foreach load $loads {
       set slack [get_property $load $property]
@@ -219,32 +235,36 @@ if {[llength $instances] > 0} {
         lappend ranked [list $slack $load]
       }
     }
-    set ranked [lsort -real -index 0 $ranked]
-    # A search frees the paths of the one before it, so only slacks are kept across searches.
-    set worst_slack ""
-    foreach candidate [lrange $ranked 0 9] {
-      set load [lindex $candidate 1]
-      foreach path [find_timing_paths -path_delay $delay -through $load -sort_by_slack -group_path_count 1] {
-        if {$worst_slack eq "" || [$path slack] < $worst_slack} {
-          set worst_slack [$path slack]
-          set worst_load $load
+    set candidates {}
+    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 9] {
+      lappend candidates [lindex $candidate 1]
+    }
+    # One search through the ten loads together, since a search with -through propagates
+    # arrivals over the whole design again (over two minutes a search in mode func).
+    # A list given to one -through takes paths through any of its pins.
+    step "$check: search through the [llength $candidates] loads of least slack"
+    set worst_path ""
+    if {[llength $candidates] > 0} {
+      foreach path [find_timing_paths -path_delay $delay -through $candidates -sort_by_slack -group_path_count 1] {
+        if {$worst_path eq "" || [$path slack] < [$worst_path slack]} {
+          set worst_path $path
         }
       }
     }
-    if {$worst_slack eq ""} {
+    if {$worst_path eq ""} {
       fault "no $check path through a block boundary"
       continue
     }
-    set worst_path [lindex [find_timing_paths -path_delay $delay -through $worst_load -sort_by_slack -group_path_count 1] 0]
     set slack [format %.3f [expr {[$worst_path slack] * 1e9}]]
     lappend figures crossing_${check}_${mode}_${corner}_ns $slack
     lappend paths crossing_$check [get_full_name [get_property $worst_path startpoint]] [get_full_name [get_property $worst_path endpoint]]
-    report_checks -path_delay $delay -through $worst_load -format full_clock_expanded -digits 3 >> $out_dir/crossing.rpt
+    report_path $worst_path $out_dir/crossing.rpt
   }
 }
 
 # Figures and worst paths
 step "figures"
+puts "timing data: [sta::clk_info_count] clock infos, [sta::tag_count] tags, [sta::path_count] arrivals"
 set channel [open $out_dir/figures.txt w]
 foreach {name value} $figures {
   puts $channel "FIGURE flat_$name $value"
