@@ -53,11 +53,15 @@ early:
 #
 #   0:00  engine build (about 45 min)
 #   0:45  engine whole run (98 to 206 min), top build (40 min), flat-timing-fails
-#   1:25  functional flat sessions (two of about 40 min at 8 threads)
-#   2:45  top whole run (140 to 185 min), once the engine's run has ended, with the shift
+#   1:25  functional flat sessions (two of about 45 min at 8 threads)
+#   2:55  top whole run (140 to 185 min), once the engine's run has ended, with the shift
 #         sessions and the simulator checks beside it
-#   5:05  ir-sum and the summary; up to 7:15 when both audits take their longest
+#   5:15  ir-sum and the summary, or up to 6:00 as the top's run varies
 #
+# The chain of engine build, engine run and top run sets the end. When the engine's audit
+# takes its longest (206 min), the top's run starts at 4:10 and the release run takes up to
+# 7:15.
+
 # Each part writes its output to PARTS/NAME.log and its result line to PARTS/NAME.result
 # (status, start and end in seconds). A part goes ahead when another fails, except that a
 # part skips when a build that it needs did not pass, so that no check reads an old layout.
