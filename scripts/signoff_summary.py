@@ -11,6 +11,13 @@ OWN_CHECKS = ["reset-x", "slvt", "floorplan-check", "scan-shift", "idle-power", 
 FLAT_SESSIONS = ["func_slow", "func_fast", "shift_slow", "shift_fast"]
 LEVELS = ["ldpc_engine", "ldpc_top"]
 
+# Outputs older than the run's start are from an earlier run and count as missing.
+started = 0
+
+
+def fresh(path):
+    return path.is_file() and path.stat().st_mtime >= started
+
 
 def minutes(seconds):
     hours, rest = divmod(round(seconds / 60), 60)
@@ -53,6 +60,8 @@ def verdict_line(log):
 
 
 def load_report(run):
+    if not fresh(run / "report.json"):
+        return None
     try:
         return json.loads((run / "report.json").read_text())
     except (OSError, ValueError):
@@ -97,7 +106,7 @@ def top_layer(report):
 
 def group_slack(report_file, group):
     """Slack of the first path of a path group in a report_checks report, which lists the worst first."""
-    if not report_file.is_file():
+    if not fresh(report_file):
         return None
     in_group = False
     for line in report_file.read_text(errors="replace").splitlines():
@@ -114,7 +123,7 @@ def flat_figures(folders):
     for folder in folders:
         for session in FLAT_SESSIONS:
             path = folder / session / "figures.txt"
-            if path.is_file():
+            if fresh(path):
                 for line in path.read_text().splitlines():
                     words = line.split()
                     if len(words) == 3 and words[0] == "FIGURE":
@@ -123,14 +132,14 @@ def flat_figures(folders):
 
 
 def file_match(path, pattern, group=1):
-    if not path.is_file():
+    if not fresh(path):
         return None
     match = re.search(pattern, path.read_text(errors="replace"), re.MULTILINE)
     return match.group(group) if match else None
 
 
 def all_matches(path, pattern):
-    return re.findall(pattern, path.read_text(errors="replace"), re.MULTILINE) if path.is_file() else []
+    return re.findall(pattern, path.read_text(errors="replace"), re.MULTILINE) if fresh(path) else []
 
 
 def signed(value):
@@ -162,8 +171,10 @@ def main():
     else:
         out.add("Release run of an unknown commit (commit.txt missing)")
         out.missing.append("commit")
+    global started
     try:
-        total = int((args.parts / "ended").read_text()) - int((args.parts / "started").read_text())
+        started = int((args.parts / "started").read_text())
+        total = int((args.parts / "ended").read_text()) - started
         out.add(f"Total time {minutes(total)}" + (", over the plan's 6 hours" if total > 6 * 3600 else ""))
     except (OSError, ValueError):
         out.add("Total time missing")
