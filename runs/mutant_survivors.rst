@@ -93,6 +93,76 @@ not run.
 Note that the sign-off command does not count an extra bench in a release run, so there the
 four are survivors again. The engine's bars are met without them.
 
+Clock gate check in the top testbench
+-------------------------------------
+
+The specification states when each clock gate of a channel is enabled, so the top's
+testbench can hold the gates to it. We added a check to ``tb/ldpc_top_tb.sv`` that watches
+every channel's gated clocks (the engine's ``engine_clk`` behind its root gate, and the
+channel's ``branch_clk``) in the high phase of each clk cycle, where a gated clock is high
+exactly when its gate passed the edge. What the gates must do is worked out from the ports
+alone:
+
+==============================================  ============================================
+At a clk edge, for channel k                    The gates must
+==============================================  ============================================
+core logic in reset, or the engine holds a      pass the edge, both of them
+frame (from the edge after the frame's first
+beat was taken at the port until its egress
+begins at the port)
+``ing_valid[k]`` or ``egr_valid[k]`` high       pass the edge, the branch gate
+more than one edge after the channel's last     not pass the edge, neither of them
+work (reset, a frame held or in egress, either
+valid high)
+==============================================  ============================================
+
+The specification gives no figure for how soon a gate closes, so we chose one edge. Every
+enable term is a port or a register, so a gate can close at the first edge after the last
+work, and after a reset the flops behind a gate need one edge more to leave it. In the RTL
+that edge is the branch gate's ``reset_released`` term. No run showed a gate open later than
+one edge after the last work, though the runs did not log at which event that edge fell.
+
+The check reads signals inside the design. Netlists have other names there, and the
+sign-off command's bench may not reach inside the design, so the check is built only with
+``+define+GATE_CHECK`` (``verilator ... +define+GATE_CHECK`` with the sources of ``make
+bench``). ``make bench`` does not set it yet. The sign-off command reads the bench without
+the define: its design check passed on this bench (``--only design``, item ``bench/inside``,
+0 places where the bench reaches inside the design).
+
+The runs, all 12 of ``design.json`` built with the check, on commit afd9108:
+
+=====================================================  ======================================================
+Source                                                 Result
+=====================================================  ======================================================
+RTL of the repository                                  12 of 12 pass; the gates stay open at most 1 edge after
+                                                       a channel's last work
+copy of the RTL with engine 3's root gate held open    12 of 12 fail, first with ``channel 3: engine's root
+(enable ORed with a parameter set for ``k == 3``)      clock gate open at edge 36, 2 edges after the channel's
+                                                       last work (at most 1)``, and no message on another
+                                                       channel
+=====================================================  ======================================================
+
+The copy was built outside the repository and is not committed. Only the closing rule was
+seen to fail on a bad input. The two opening rules were not, because no copy with a gate
+held shut was run.
+
+The sign-off command's checks were then run on commit afd9108 (``signoff run
+signoff/ldpc_top.toml -j 4 --only bench,coverage,mutants --out <folder>``):
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 684 s
+   PASS  coverage     3 of 3 items passed, 699 s
+   PASS  mutants      2 of 2 items passed, 1365 s
+           note: survivor 20 (all): rtl/engine/ldpc_engine.sv:95: g_channel[3].u_engine.u_root_gate.enable stuck at 1
+   all      96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+   control  100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+Mutant 20 survives there, as before, because the sign-off bench is built without the define.
+No test in the sign-off bench can catch it. The command simulates its mutants on a flattened
+copy of the RTL, in which the path ``dut.g_channel[3].u_engine`` does not exist, and the
+bench may not reach inside the design at all. The mutant changes no port of the top.
+
 What stays open
 ---------------
 
@@ -110,4 +180,6 @@ enable is low, so the extra edges change no output. We read this for the sequenc
 registers only, and the rest is supported by runs alone: every run of the top's testbench
 passes with the mutant, and the engine testbench passes on a copy of the engine with the
 gate tied open. It costs idle power alone, which the sign-off power check and the project's
-idle power check measure on netlists, not on the mutated RTL. It stays a survivor.
+idle power check measure on netlists, not on the mutated RTL. The top's testbench built with
+``GATE_CHECK`` catches a copy of the RTL with that gate held open (above), but the sign-off
+command's mutants check cannot, so there it stays a survivor.
