@@ -164,6 +164,7 @@ slvt:
 	$(call slvt_level,ldpc_top,$(call slvt_netlist,$(TOP_FINAL_NETLIST),$(TOP_SYNTH)/ldpc_top.v),)
 
 slvt-fails:
+	@mkdir -p $(OWN_CHECKS)
 	@if $(MAKE) --no-print-directory slvt ENGINE_FINAL_NETLIST=tests/cases/slvt_bad_netlist.v \
 	    TOP_FINAL_NETLIST=tests/cases/slvt_bad_netlist.v > $(OWN_CHECKS)/slvt_bad.log 2>&1; then \
 	  cat $(OWN_CHECKS)/slvt_bad.log; echo "slvt-fails: the count passed a bad netlist"; exit 1; \
