@@ -140,11 +140,15 @@ copy of the RTL with engine 3's root gate held open    12 of 12 fail, first with
 (enable ORed with a parameter set for ``k == 3``)      clock gate open at edge 36, 2 edges after the channel's
                                                        last work (at most 1)``, and no message on another
                                                        channel
+copy with channel 3's ``ing_valid`` taken out of its   11 of 12 fail, each first with ``channel 3: branch
+branch gate's enable                                   clock gate closed at edge N with work on the channel
+                                                       or in reset``; the idle run, which offers no frame,
+                                                       passes
 =====================================================  ======================================================
 
-The copy was built outside the repository and is not committed. Only the closing rule was
-seen to fail on a bad input. The two opening rules were not, because no copy with a gate
-held shut was run.
+The copies were built outside the repository and are not committed. The closing rule and the
+branch gate's opening rule were seen to fail on a bad input. The root gate's opening rule
+was not, because no copy with that gate held shut was run.
 
 The sign-off command's checks were then run on commit afd9108 (``signoff run
 signoff/ldpc_top.toml -j 4 --only bench,coverage,mutants --out <folder>``):
