@@ -131,20 +131,24 @@ the define: its design check passed on this bench (``--only design``, item ``ben
 
 The runs, all 12 of ``design.json`` built with the check, on commit afd9108:
 
-=====================================================  ======================================================
+=====================================================  ==================================================
 Source                                                 Result
-=====================================================  ======================================================
-RTL of the repository                                  12 of 12 pass; the gates stay open at most 1 edge after
-                                                       a channel's last work
-copy of the RTL with engine 3's root gate held open    12 of 12 fail, first with ``channel 3: engine's root
-(enable ORed with a parameter set for ``k == 3``)      clock gate open at edge 36, 2 edges after the channel's
-                                                       last work (at most 1)``, and no message on another
-                                                       channel
-copy with channel 3's ``ing_valid`` taken out of its   11 of 12 fail, each first with ``channel 3: branch
-branch gate's enable                                   clock gate closed at edge N with work on the channel
-                                                       or in reset``; the idle run, which offers no frame,
-                                                       passes
-=====================================================  ======================================================
+=====================================================  ==================================================
+RTL of the repository                                  12 of 12 pass; the gates stay open at most 1 edge
+                                                       after a channel's last work
+copy of the RTL with engine 3's root gate held open    12 of 12 fail on the closing rule, on channel 3
+(enable ORed with a parameter set for k == 3)          alone
+copy with channel 3's ing_valid taken out of its       11 of 12 fail on the branch gate's opening rule,
+branch gate's enable                                   on channel 3 alone; the idle run, which offers no
+                                                       frame, passes
+=====================================================  ==================================================
+
+The first message of the first copy's idle run and of the second copy's workload run:
+
+.. code-block:: text
+
+   ERROR 42042: channel 3: engine's root clock gate open at edge 36, 2 edges after the channel's last work (at most 1)
+   ERROR 47922: channel 3: branch clock gate closed at edge 41 with work on the channel or in reset
 
 The copies were built outside the repository and are not committed. The closing rule and the
 branch gate's opening rule were seen to fail on a bad input. The root gate's opening rule
