@@ -19,7 +19,12 @@ BENCH_START ?= zeros
 BENCH_SEED ?= 7
 BENCH_START_ARGS := $(if $(filter random,$(BENCH_START)),+verilator+rand+reset+2 +verilator+seed+$(BENCH_SEED))
 
-.PHONY: bench bench-build
+.PHONY: bench bench-build bench-gates
+
+# The clock gates' check reads the engines' gated clocks inside the design, so it is built
+# into a bench of its own and never into the netlist runs or sign-off's bench.
+bench-gates:
+	$(MAKE) --no-print-directory bench BENCH_DIR=$(BUILD)/bench_gates BENCH_DEFINES=+define+GATE_CHECK
 
 bench-build: $(BENCH_BINARY)
 
@@ -27,7 +32,7 @@ bench-build: $(BENCH_BINARY)
 $(BENCH_BINARY): $(BENCH_SOURCES) $(BENCH_INCLUDES) $(BENCH_LISTS)
 	@mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -j $(BENCH_JOBS) --assert -Wno-fatal --timescale 1ns/1ps \
-	  --x-assign unique --x-initial unique -Itb --top-module ldpc_top_tb \
+	  --x-assign unique --x-initial unique -Itb --top-module ldpc_top_tb $(BENCH_DEFINES) \
 	  -Mdir $(BENCH_DIR)/obj -o ldpc_top_tb $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 || \
 	  { tail -30 $(BENCH_DIR)/build.log; echo "bench build failed, see $(BENCH_DIR)/build.log"; exit 1; }
 

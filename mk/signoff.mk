@@ -140,13 +140,15 @@ AFTER_idle-power := scan-shift-fails
 PART_idle-power-fails = $(SUBMAKE) idle-power-fails
 NEEDS_idle-power-fails := engine-build top-build
 AFTER_idle-power-fails := idle-power
+PART_bench-gates = $(SUBMAKE) bench-gates
+AFTER_bench-gates := idle-power-fails
 PART_ir-sum = $(SUBMAKE) ir-sum
 NEEDS_ir-sum := engine-build top-build
 AFTER_ir-sum := engine-run top-run
 
 SIGNOFF_PARTS := engine-build top-build engine-run top-run floorplan-check-fails ir-sum-fails \
   flat-timing-fails slvt slvt-fails floorplan-check flat-timing-func flat-timing-shift reset-x reset-x-fails \
-  scan-shift scan-shift-fails idle-power idle-power-fails ir-sum
+  scan-shift scan-shift-fails idle-power idle-power-fails bench-gates ir-sum
 
 # signoff_part(name)
 define signoff_part
