@@ -115,7 +115,9 @@ foreach corner {slow fast} {
 # it to meet.
 repair_design
 repair_timing -setup -setup_margin 0
+unset_dont_use $hold_delay_cells
 repair_hold_both_modes $hold_margin $hold_buffer_percent
+set_dont_use $hold_delay_cells
 detailed_placement
 check_placement
 

@@ -72,7 +72,9 @@ repair_timing -setup -setup_margin $eco_setup_margin
 # flow on the first routed top, and a repair to the full margin put in 4,562 buffers whose
 # new wires cost setup more than the round had gained.
 if {[worst_hold_both_modes] < 0} {
+  unset_dont_use $hold_delay_cells
   repair_hold_both_modes $hold_margin $hold_buffer_percent
+  set_dont_use $hold_delay_cells
 }
 
 set locked {}

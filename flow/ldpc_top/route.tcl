@@ -26,7 +26,9 @@ if {$step eq "global"} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 0
+  unset_dont_use $hold_delay_cells
   repair_hold_both_modes $hold_margin $hold_buffer_percent
+  set_dont_use $hold_delay_cells
 
   # Hold buffers load the nets of setup paths (with the engines' derated views, about 15,000
   # went in here and took egr_ready's path into the egress head gates from +12.7 to -28.7 ps),

@@ -67,5 +67,7 @@ set_kit_dont_use
 # The platform bars the kit's delay cells (HB1xp67 to HB4xp67) with the rest of its *xp*
 # cells, so hold repair strung BUFx2 and BUFx4 in chains of up to twelve. One HB4xp67 gives
 # about the delay of three BUFx2 at the fast corner in 1.4 times the area of one. The RVT
-# ones are freed, for the repair to pick from.
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+# ones are freed around each hold repair alone: freed for every repair, they served as slew
+# and setup buffers too, and an HB1xp67 driving scan_en's branch to engine 9's egress
+# registers left 353 ps of slew at sign-off, against the 320 ps limit.
+set hold_delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
