@@ -45,7 +45,7 @@ ci_make = $(MAKE) --no-print-directory -j1 THREADS=$(1) $(2)
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
 	@$(MAKE) --no-print-directory -j $(CI_LANES) --output-sync=target ci-parts
-	@cd $(CI_LOGS) && parts=$$(ls *.log | wc -l) && failed=$$(ls *.failed 2>/dev/null | sed 's/\.failed$$//'); \
+	@cd $(CI_LOGS) && parts=$$(ls | grep -c '\.log$$') && failed=$$(ls | sed -n 's/\.failed$$//p'); \
 	count=$$(echo $$failed | wc -w); \
 	if [ $$count != 0 ]; then echo "ci: failed:" $$failed; fi; \
 	echo "ci: $$((parts - count)) passed, $$count failed"; \
