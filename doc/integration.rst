@@ -33,7 +33,7 @@ LEVEL.gds                     merged GDS of the level
 LEVEL.lef                     abstract: outline, pins, obstructions (the engine's from its
                               views)
 LEVEL_SS.lib, _TT, _FF        timing view of each corner, each written in a session of its
-                              own, without the driving cell and with the engine's derates
+                              own, without the driving cell and with the level's derates
 LEVEL.v, LEVEL.pwr.v          final gate-level netlist, without and with supply pins
 LEVEL_SS.spef, _TT, _FF       parasitics at each extraction corner, from the sign-off run
 LEVEL.func.sdc, .shift.sdc    constraints of the modes func and shift
@@ -41,8 +41,11 @@ manifest.txt                  size, sha256, commit, sign-off run and generator o
                               file
 ============================  ============================================================
 
-The views with the engine's derates replace those that the top's layout and
-sign-off used, which were written without derates (see Timing not covered).
+The engine's views carry its derates. The top's layout from commit 7a51b5b is
+built against them, while its whole sign-off run of commit 2ae0544 read views
+without derates (see Timing not covered). The SDC of both levels sources the
+sign-off command's helper for the mean clock arrival (at_mean_arrival), which a
+reader elsewhere needs as well.
 The sign-off command extracts every corner with one set of RC rules, so the
 three SPEF files of a level are the same file (the top's three were identical
 in its run of commit 2ae0544). The SRAM (fakeregfile_128x64) is not in the
@@ -335,20 +338,27 @@ sign-off run's LVS, which passed, is the only check of those joins.
 Timing not covered
 ------------------
 
-The engine's Liberty views were written without derates, and the top's
-derates leave a view's setup and hold arcs alone, so the top's sign-off slack
-at the engine's inputs is optimistic by up to about 40 ps. Flat timing of both
-levels is the figure that counts there, and it meets every session (commit
-2ae0544). The hand-off views are written with the engine's derates, and the
-top's timing against them has not been run.
+Up to commit 2ae0544 the engine's Liberty views were written without derates,
+and the top's derates leave a view's setup and hold arcs alone, so the top's
+sign-off slack at the engine's inputs was optimistic by up to about 40 ps.
+From commit 7a51b5b the views carry the engine's derates. On the top's layout
+of commit f879202 the top's slack on them agrees with flat timing within 0.7 ps
+at the ten worst engine pins of each check at the slow corner (``make
+boundary-compare``). The sign-off command's timing checks on the top's layout
+of commit 118501f are the latest; its whole run has not been made.
 
 Not checked
 -----------
 
-* The hand-off set has not been built or read back.
-* ``make reset-x``, ``make scan-shift`` and ``make idle-power`` last ran on the
-  top's layout before the ECO of commit 2ae0544, which swapped one inverter for
-  the SLVT cell of its footprint.
+* The hand-off set was built from copies of the layouts of commits 3bcd703
+  (engine) and 2ae0544 (top) and read back; every part passed except the top's
+  GDS, which reaches up to 23 nm past the top's outline at its south and north
+  edges (the rails and vias of the edge rows, the M5 straps that end there and
+  the edge cells' GCut). An integrator should keep that much clear around the
+  top until its core gets the engine's 0.54 um margin.
+* ``make reset-x`` and ``make scan-shift`` last ran on the top's layout before
+  the ECO of commit 2ae0544, and ``make idle-power`` on the layout of commit
+  72ac1ce; none has run on the current layout of commit 118501f.
 * Only scan shift is timed. No capture mode is constrained, and no test pattern
   was generated or simulated.
 * The kit has no antenna rules and no LVS deck. LVS traced the GDS's metal and

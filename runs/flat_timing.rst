@@ -195,15 +195,80 @@ would be missed. Whether the two differ here was not measured. On the top (func,
 setup crossing that the search found is the session's worst setup path, so for setup there
 it missed nothing; the search took an hour of the session's 93 minutes.
 
+Views with the engine's derates
+-------------------------------
+
+From commit 7a51b5b the engine's Liberty views keep the 5% derates of the engine's own
+constraints (flow/lib/abstract.tcl). The timing model then carries them in its setup and
+hold arcs, which the top's derates leave alone, while its clock-to-output arcs come out as
+before, so the top still derates those once. At ``ing_data[114]`` the slow view's setup arc
+(falling input, first slew) rose from 474.5 to 530.2 ps and its hold arc from 219.2 to
+243.8 ps, against the 523.5 ps that flat timing asks of that pin. The ECO's SLVT swap of
+commit 2ae0544, which mended that one pin, was taken out; the layout's repair now sees the
+derated arcs.
+
+``make boundary-compare`` (scripts/boundary_compare.tcl) times the top on the views, takes
+the ten engine pins of least setup and of least hold slack, and times the worst path through
+each of those pins again flat, with both levels' netlists and parasitics as flat timing reads
+them. On the top of commit f879202 (its layout with the new views and the hold fixes) at the
+slow corner every pin agrees within 0.7 ps, flat timing giving the more slack (it credits
+clock reconvergence inside the engine, which a view cannot)::
+
+  check  pin                                  views ps  flat ps  diff
+  setup  g_channel[1].u_engine/egr_ready          20.9     21.5   0.6
+  setup  g_channel[9].u_engine/egr_ready          24.4     24.9   0.5
+  setup  g_channel[0].u_engine/egr_ready          28.2     28.8   0.6
+  setup  g_channel[4].u_engine/egr_ready          33.0     33.6   0.6
+  setup  g_channel[14].u_engine/ing_data[11]      33.9     34.5   0.6
+  setup  g_channel[3].u_engine/egr_ready          36.3     36.9   0.6
+  setup  g_channel[8].u_engine/egr_ready          38.3     38.9   0.6
+  setup  g_channel[6].u_engine/egr_ready          39.0     39.6   0.6
+  setup  g_channel[2].u_engine/egr_ready          39.5     40.0   0.5
+  setup  g_channel[11].u_engine/egr_ready         39.5     40.2   0.7
+  hold   g_channel[10].u_engine/egr_data[65]      33.0     33.4   0.4
+  hold   g_channel[10].u_engine/egr_data[116]     35.1     35.6   0.5
+  hold   g_channel[10].u_engine/egr_data[48]      37.7     38.2   0.5
+  hold   g_channel[10].u_engine/egr_data[64]      38.2     38.6   0.4
+  hold   g_channel[14].u_engine/egr_data[53]      42.8     43.4   0.6
+  hold   g_channel[2].u_engine/egr_data[88]       43.2     43.7   0.5
+  hold   g_channel[2].u_engine/egr_data[65]       44.8     45.1   0.3
+  hold   g_channel[2].u_engine/egr_data[53]       44.9     45.3   0.4
+  hold   g_channel[14].u_engine/egr_data[63]      45.1     45.6   0.5
+  hold   g_channel[6].u_engine/egr_data[76]       45.2     45.4   0.2
+
+The setup paths end in each engine's address clock gate (``egr_ready`` from the top's
+``u_egress.in_ready``) and, for the one data pin, in the check-node bank; the hold paths
+leave the engine's egress register for the top's ``spare_data`` register. The views session
+took 119 s and 2.2 GB, the flat one 2,190 s and 29.7 GB (4 threads). That flat session
+ended with an error after its table was complete, because the script was edited while it
+ran (a switch that limits the fast corner to hold); the edited script was read whole by the
+fast corner's session.
+
+At the fast corner the comparison took hold alone, since setup there has over 500 ps in
+hand at every engine pin (567 ps at the least, on the views). The ten pins agree within
+0.4 ps, flat timing again the more generous::
+
+  check  pin                                  views ps  flat ps  diff
+  hold   g_channel[10].u_engine/egr_data[65]      15.6     15.9   0.3
+  hold   g_channel[10].u_engine/egr_data[116]     16.1     16.5   0.4
+  hold   g_channel[4].u_engine/mem_waddr[5]       18.9     19.1   0.2
+  hold   g_channel[10].u_engine/egr_data[64]      19.0     19.4   0.4
+  hold   g_channel[9].u_engine/mem_wdata[1]       19.0     19.3   0.3
+  hold   g_channel[12].u_engine/mem_wdata[61]     19.2     19.4   0.2
+  hold   g_channel[10].u_engine/egr_data[48]      19.4     19.6   0.2
+  hold   g_channel[12].u_engine/mem_wdata[126]    19.9     20.0   0.1
+  hold   g_channel[15].u_engine/egr_data[110]     20.1     20.3   0.2
+  hold   g_channel[10].u_engine/egr_status[8]     20.1     20.4   0.3
+
+These paths leave the engine's egress and write-back registers for the top's egress
+registers and the SRAMs' write ports. The flat session took 2,005 s and 29.9 GB. No pin at
+either corner differs by more than 0.7 ps, so nothing called for an explanation beyond the
+reconvergence credit.
+
 What follows
 ------------
 
-- The engine's views need their derates: written with the slow corner's derates in place,
-  and the top's constraints then leaving the engine's cells without derate, so that the check
-  arcs carry the 5% and the output arcs are not derated twice. The top's timing must then be
-  repaired against the new views (a new ECO of the top and a new whole run). Until then the
-  top's sign-off slack at the engine's inputs is optimistic by up to about 5% of the
-  engine's internal path, and flat timing is the figure that counts there; the ECO of commit
-  2ae0544 mends the one pin where flat timing missed, not the cause.
-- The hold margin through the engines' pins at the fast corner is 9.5 ps, in views written
-  without derates; the view fix above has to keep it.
+- The top's layout of commit 118501f (delay cells for hold repair alone) needs its whole
+  sign-off run and flat timing of all four sessions, which only the release run
+  (``make signoff``) has to give.
+- Flat timing has not run on any layout with the derated views beyond the comparison above.
