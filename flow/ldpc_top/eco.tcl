@@ -66,7 +66,13 @@ foreach net [$block getNets] {
 }
 puts "eco: $upsized crossing drivers upsized to $crossing_strong_buffer"
 
+# Slew is repaired with scan_en free. Held at 0 by the functional case, its nets carry no
+# slew here, while sign-off times their slew in both modes: on the layout of commit 118501f
+# it found 41 scan enable pins at up to 334 ps against the 320 ps limit, which this flow,
+# with scan_en free, reads as 342 ps.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $eco_setup_margin
 # Hold is repaired only where it fails here. Sign-off read hold 3.7 ps better than this
 # flow on the first routed top, and a repair to the full margin put in 4,562 buffers whose
