@@ -136,5 +136,29 @@ through engine 13's ``ing_data[114]``. That miss called for the ECO of commit 2a
 gives the pin's driver the SLVT inverter of its footprint; the session on the layout with
 the ECO meets setup by 12 ps, and the top's sixth whole run signed that layout off.
 
+
+Layouts with the engine's derated views
+---------------------------------------
+
+From commit 7a51b5b the engine's views carry its derates, and the top was laid out again
+against them (ldpc_top_route.rst, "Layouts with the engine's derated views"). Each final
+layout had the sign-off command's timing checks alone (``--only
+corners,parasitics,slack,electrical``, no sign-off), and the layout of commit f879202 the
+comparison of views and flat timing at the engine pins (flat_timing.rst).
+
+==========  =========================  ===================  ==========  =========  ======================================
+Commit      Top layout                 Result               Setup (ns)  Hold (ns)  What it decided
+==========  =========================  ===================  ==========  =========  ======================================
+7a51b5b     derated views              stopped at global    -0.029      \-         a second setup repair after the hold
+                                       route                                       repair at global route
+72ac1ce     second setup repair        timing checks pass   +0.0305     +0.0027    the derated views close at the top
+f879202     hold fixes                 electrical fails     +0.0158     +0.0089    delay cells for hold repair alone
+                                       (slew, 23 pins)
+f879202     hold fixes                 views and flat       \-          \-         views and flat timing agree within
+                                       compared                                    0.7 ps at the ten worst engine pins
+118501f     delay cells for hold       electrical fails     +0.0298     +0.0085    slew repaired with scan_en free in
+                                       (slew, 41 pins)                             the ECO stage
+==========  =========================  ===================  ==========  =========  ======================================
+
 The mutants that survived the whole runs' draws, and the engine testbench that now catches
 four of them, are in mutant_survivors.rst.

@@ -286,6 +286,65 @@ Not run: detailed route, ECO, extraction and sign-off of a layout with the delay
 the own checks on it (the simulator's models of the HB cells included). Every run here used
 the engine's views without derates, and the rewritten views will move the engine classes.
 
+
+Layouts with the engine's derated views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From commit 7a51b5b the engine's views carry the engine's own derates (flat_timing.rst,
+"Views with the engine's derates"), which raise the hold and setup arcs at every engine
+input. The top was laid out again from its floorplan in ``build/`` at 4 threads, four times
+as the fixes came in. The figures are the flow's own stage reports; the sign-off figures are
+from ``signoff run --only corners,parasitics,slack,electrical`` on each final layout (40
+minutes, 4 cores), which is no sign-off.
+
+==============================  ===============  ===============  ================  ======  =====  ================================
+Layout of commit                Tree (ns)        Global route     Final (ns)        Cells   SLVT   Sign-off timing checks
+==============================  ===============  ===============  ================  ======  =====  ================================
+7a51b5b, derated views          +0.008 / 0.000   -0.029 (stop)    not reached       80,567  4.2%   not run
+72ac1ce, second setup repair    +0.008 / 0.000   +0.021 / +0.010  +0.024 / 0.000    80,603  4.5%   pass, +0.0305 / +0.0027
+f879202, hold fixes             -0.012 / +0.001  +0.012 / +0.010  +0.021 / +0.004   67,846  8.1%   slew fails, +0.0158 / +0.0089
+118501f, delay cells for hold   +0.005 / +0.010  +0.013 / +0.010  +0.020 / +0.009   68,816  3.5%   slew fails, +0.0298 / +0.0085 
+==============================  ===============  ===============  ================  ======  =====  ================================
+
+Each pair is setup / hold in ns. On 7a51b5b the hold repair at global route put in 15,117
+buffers, whose loads took the worst setup path (``egr_ready[2]`` into engine 2's egress head
+gate) from +12.7 to -28.7 ps, below the -24 ps that detailed routing starts from. A second
+setup repair after the hold repair, on the same routes (commit 72ac1ce), brought it to +21 ps.
+
+On f879202 sign-off found 23 pins over the 320 ps slew limit at its slow corner, the worst
+353 ps at the input of ``max_cap275077`` and the scan enables of engine 9's egress
+registers. Their driver was an HB1xp67, named ``load_slew236876``: freed for the whole flow,
+the delay cells had served slew repair and setup repair as buffers too. The flow's own
+extraction saw no pin over. From commit 118501f the cells are freed around each hold repair
+and barred again after it, and the SLVT share fell from 8.1% to 3.5%.
+
+That was not the whole cause. On 118501f sign-off found 41 pins over the limit, the worst
+334 ps at the scan enables of engine 11's ingress spare registers, behind a BUFx2
+(``load_slew201898``) with 40 loads. The layout's slew repair runs in the functional case,
+where scan_en is held at 0 and its nets carry no slew: this flow read 20 ps at those pins,
+and 342 ps with scan_en free, with 80 pins over 320 ps. Sign-off times slew in both modes
+alike. The ECO stage now repairs slew with scan_en free (498d140); the earlier stages
+still repair it in the functional case.
+
+``make hold-buffers`` on the final layout of commit 118501f counts 16,054 hold buffers
+(1,210.2 um2: 11,485 from the tree's repair and 4,569 from global route's), against 20,869
+(1,706.7 um2) on the layout of commit 2ae0544::
+
+  class                                        tree  route    all area_um2   ends   need
+  stream ports                                 4039     39   4078    363.8   2081   22.1
+  engine inputs                                   0      0      0      0.0      0      -
+  SRAM pins                                    4885   1239   6124    470.1   3182   10.4
+  register file and configuration pipeline      396     65    461     36.9    272   21.4
+  others: engine outputs to top registers       655   1507   2162    144.8   1109   -0.4
+  others: scan hops                            1442   1449   2891    171.5   2801    2.2
+  others: between top registers                  57    270    327     22.2    158  -19.1
+  others: reset, scan_en                         11      0     11      0.8      7      -
+
+The SRAM pins took 6,124 buffers here against the 1,842 that the trial runs above left at
+global route (4,885 of them at the tree). Those trials used the views without derates and
+the delay cells free for every repair; which of the two moved the SRAM pins was not
+established. The stream ports and the scan hops stay for the reasons given above.
+
 Power grid
 ----------
 

@@ -19,47 +19,62 @@ registers in [doc/interface.rst](doc/interface.rst), chip integration in
 
 ## Status
 
-Both levels are **signed off**. Both have been taken to GDS and judged by whole sign-off
-runs. The engine passed a whole run on its current layout and GDS (SIGNOFF PASS, commit
-3bcd703, with four hours a tool for its timing audit). The top passed a whole run on its
-current layout and GDS (SIGNOFF PASS, commit 2ae0544, 29 checks), after an ECO of that commit
-that gives the driver of one engine input an SLVT inverter. `signoff/pending` is empty. Flat
-timing of the whole hierarchy meets setup and hold in all four sessions on that layout. The runs are in
-[runs/signoff_whole.rst](runs/signoff_whole.rst), flat timing in
-[runs/flat_timing.rst](runs/flat_timing.rst).
+The design is **not yet signed off by one run**. Separate runs passed: the engine's whole
+sign-off run on its current layout and GDS (SIGNOFF PASS, commit 3bcd703) and the top's whole
+run on its layout of commit 2ae0544 (SIGNOFF PASS, 29 checks), which has since been
+replaced. No single `make signoff` from a clean checkout has yet given SIGNOFF PASS at both
+levels with every own check; until one does, the design counts as signed off by separate
+runs only.
 
-**RTL freeze** is declared at commit `796b0c7`, the last commit that changed `rtl/`. The
-whole sign-off runs and the own checks of this pass called for no RTL change (the top's
-structure findings are unused write-data bits and constant response bits, listed with
-their reasons in its configuration). From here an RTL change needs a reason from a report,
-a review or a failing test, recorded in `runs/`.
+Since those runs the engine's Liberty views carry the engine's own derates (commit 7a51b5b),
+and the top was laid out again against them, with a second setup repair after the hold
+repair at global route, the kit's delay cells for hold repair, larger SRAM clock buffers and
+axi_clk balanced at the fast corner. On the layout of commit 118501f the sign-off command's
+timing checks (no sign-off) met setup by 29.8 ps and hold by 8.5 ps but found 41 scan
+enable pins at up to 334 ps of slew against the 320 ps limit, since the layout's slew repair
+ran with scan_en held at 0. The top's ECO stage now repairs slew with scan_en free
+(commit 498d140), and the current top layout is that ECO on the layout of 118501f; the
+sign-off command has not yet judged it. Reset from X, scan shift and idle power pass on the
+layout of 118501f. On the layout of commit f879202 the top's
+slack on the views agrees with flat timing within 0.7 ps at the ten worst engine pins of
+each check ([runs/flat_timing.rst](runs/flat_timing.rst)). The runs are in
+[runs/signoff_whole.rst](runs/signoff_whole.rst) and
+[runs/ldpc_top_route.rst](runs/ldpc_top_route.rst).
 
-Targets against measured results. The layouts are those of commit `6816e37`, rebuilt from
-an empty build folder, and for the top the ECO of commit `2ae0544` on it (one cell swapped;
-the final netlist differs by that cell alone). The whole sign-off runs named ran on commit
-`3bcd703` (engine) and `2ae0544` (top), the own checks on `bf80370`, on the layout before the
-ECO, unless the row says otherwise.
+`make signoff` is now the release run, planned in three lanes against the machine's cores
+and memory, and ends with a summary of the commit, both verdicts, every own check, each
+part's time and the figures of the table below (`build/signoff/summary.txt`). It has not yet
+run end to end; from the runs so far it should take 5 1/4 to 6 hours, and up to 7 1/4 when
+the engine's timing audit takes its longest (206 minutes).
+
+**RTL freeze** is declared at commit `796b0c7`, the last commit that changed `rtl/`. From
+here an RTL change needs a reason from a report, a review or a failing test, recorded in
+`runs/`. None was needed this pass.
+
+Targets against measured results. Each row names its run. The engine's layout is that of
+commit 6816e37 (rebuilt from an empty build folder); the top's rows name the layout they
+were measured on.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | engine: setup +0.056 ns, hold +0.011 ns; top: setup +0.012 ns, hold +0.003 ns | whole sign-off runs, [runs/signoff_whole.rst](runs/signoff_whole.rst) |
-| AXI4-Lite clock | 425 MHz | axi_clk setup +0.304 ns at SS, hold +0.009 ns at FF, in the top's whole run | [runs/signoff_whole.rst](runs/signoff_whole.rst) |
-| Flat timing | both levels with their parasitics, both modes, both corners | func at SS: setup +0.012 ns, hold +0.019 ns, through the engines' pins +0.012 ns and +0.024 ns; shift at SS: setup +8.123 ns, hold +0.029 ns; shift at FF: setup +8.406 ns, hold +0.011 ns; func at FF: setup +0.262 ns, hold +0.009 ns, through the engines' pins +0.010 ns (all commit 2ae0544) | `make flat-timing`, [runs/flat_timing.rst](runs/flat_timing.rst) |
+| Core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | engine: setup +0.056 ns, hold +0.011 ns (whole run, 3bcd703); top: setup +0.0298 ns, hold +0.0085 ns (timing checks, layout of 118501f, which failed on slew) | [runs/signoff_whole.rst](runs/signoff_whole.rst), [runs/ldpc_top_route.rst](runs/ldpc_top_route.rst) |
+| AXI4-Lite clock | 425 MHz | axi_clk setup +0.304 ns at SS, hold +0.009 ns at FF, in the top's whole run of 2ae0544 | [runs/signoff_whole.rst](runs/signoff_whole.rst) |
+| Flat timing | both levels with their parasitics, both modes, both corners | on the layout of 2ae0544: func at SS setup +0.012 ns, hold +0.019 ns; func at FF setup +0.262 ns, hold +0.009 ns; shift at SS +8.123 / +0.029 ns; shift at FF +8.406 / +0.011 ns. On the layout of f879202 only the engine pins' comparison ran: views and flat within 0.7 ps | `make flat-timing`, `make boundary-compare`, [runs/flat_timing.rst](runs/flat_timing.rst) |
 | Placed timing | setup slack at SS after placement of at least -0.059 ns (5% of the period) | engine +0.112 ns; top +0.089 ns | [runs/ldpc_engine_place.rst](runs/ldpc_engine_place.rst), [runs/ldpc_top_route.rst](runs/ldpc_top_route.rst) |
 | Throughput | at most 288 cycles per three-iteration frame | 288 (`FIGURE frame_cycles`) | testbench `+test=workload` |
 | Results | bit-exact to the reference model | every run passes | bench check of the whole runs |
 | Coverage | 90% of lines and branches | engine 100% and 100%, top 100% and 100% | coverage check, whole runs and CI |
-| Engine size | 26,000 cells (ceiling 52,000) | 29,617 cells, 3,444 flops | [runs/synth_first.rst](runs/synth_first.rst) |
-| Top's own size | 14,000 cells (ceiling 28,000) | 28,930 cells synthesized; 76,331 placed and routed, most of the rest hold buffers | [runs/synth_first.rst](runs/synth_first.rst), [runs/ldpc_top_route.rst](runs/ldpc_top_route.rst) |
-| SLVT share | at most 35% at each level | engine 0.4% (135 of 34,223), top 4.8% (3,636 of 76,331, commit 2ae0544), final netlists | `make slvt` |
+| Engine size | 26,000 cells (ceiling 52,000); replanned at 30,000 synthesized | 29,617 cells, 3,444 flops; 34,223 routed | [runs/synth_first.rst](runs/synth_first.rst) |
+| Top's own size | 14,000 cells (ceiling 28,000); replanned at 29,000 synthesized, 76,500 after layout | 28,850 cells synthesized; 68,816 routed (layout of 118501f), of which 16,054 hold buffers | [runs/synth_first.rst](runs/synth_first.rst), [runs/ldpc_top_route.rst](runs/ldpc_top_route.rst) |
+| Outline | about 2:1; engine at most 8,900 um2, top at most 223,000 um2 (goals) | engine 72.144 x 122.040 um (8,804 um2); top 667.44 x 332.64 um (222,017 um2, 2.01:1) | [runs/ldpc_top_route.rst](runs/ldpc_top_route.rst), the goals check of the whole runs |
+| SLVT share | at most 35% at each level | engine 0.4% (135 of 34,223); top 3.5% (layout of 118501f) | `make slvt` |
 | Engine utilization | 52% | 50.2% placed, 53.8% routed | [runs/ldpc_engine_route.rst](runs/ldpc_engine_route.rst) |
-| Channels between engines | at most 12 um | 11.664 um | `make floorplan-check` |
-| Outline | about 2:1 | 667.44 x 332.64 um (2.01:1) | [runs/ldpc_top_route.rst](runs/ldpc_top_route.rst) |
-| Routing layers | engine M1 to M6, top M1 to M7, M8 and M9 power | engine to M6 and top to M7, both with no router violation | [runs/ldpc_top_route.rst](runs/ldpc_top_route.rst) |
-| Static IR drop | 3% per rail (engine 1%, top 2%) | top 0.93% on VDD and 1.00% on VSS; engine 0.17% and 0.24%; both levels together 1.10% and 1.23% (commit 8e095fb's run; the top's passing run gives the same 0.93% and 1.00%) | ir check of the whole runs, `make ir-sum` |
-| Idle power | at most 15% of full load | 4.69% for the whole top (21.2 mW idle, 452.7 mW full load: engines, the top's own cells and the 64 SRAMs) | `make idle-power` |
-| Scan | every flop in a chain, no bit lost | engine 1 chain, top 17 chains of 66,821 flops with the engines, flushed without error | `make scan-shift` on the final netlists |
-| Reset | no control output unknown after reset | passes on RTL, synthesized and final netlists of both levels | `make reset-x` |
+| Channels between engines | at most 12 um | 11.664 um | `make floorplan-check` (layout of f879202) |
+| Routing layers | engine M1 to M6, top M1 to M7, M8 and M9 power | engine to M6 and top to M7, both with no router violation (layout of 118501f) | [runs/ldpc_top_route.rst](runs/ldpc_top_route.rst) |
+| Static IR drop | 3% per rail (engine 1%, top 2%) | top 0.93% on VDD and 1.00% on VSS (whole run, 2ae0544); engine 0.17% and 0.24% | ir check of the whole runs, `make ir-sum` |
+| Idle power | standard-cell power at idle at most 15% of full load | 8.67% (13.14 mW idle, 151.55 mW full load: the engines and the top's own cells); with the 64 SRAMs 4.73% (21.39 of 452.56 mW), for information only (layout of 72ac1ce) | `make idle-power` |
+| Scan | every flop in a chain, no bit lost | engine 1 chain, top 17 chains of 66,821 flops with the engines, flushed without error (layout of 2ae0544 before its ECO) | `make scan-shift` on the final netlists |
+| Reset | no control output unknown after reset | passes on RTL, synthesized and final netlists of both levels (layout of 2ae0544 before its ECO) | `make reset-x` |
 | Clock uncertainty, port budgets | 35 ps setup, 8 ps hold; ingress 530 ps, egress 590 ps, AXI4-Lite 1,290 ps | in the SDC; sdc, constrained and clocks checks pass at both levels | whole sign-off runs |
 
 Figures that rest on the SRAM's timing view are estimates, because the platform gives that
@@ -69,61 +84,64 @@ macro a typical corner only.
 
 Closed:
 
-* The specification, the interface, the integration notes and the review table.
+* The specification (with the area budget by unit, replanned sizes and the outlines as
+  built), the interface, the integration notes and the review table.
 * The code generator with its rule check, the reference model and the vector sets.
 * The RTL of both levels at full size, bit-exact to the model in every testbench run, at
   288 cycles per three-iteration frame, and frozen at `796b0c7`.
-* The testbench: 12 runs; mutants and coverage pass in both whole runs, and coverage now
-  runs in CI. A second testbench drives one engine at its own ports and counts as the
-  engine's extra bench for mutants and coverage, though not in a release run. The survivors
-  of the draw and what became of them are in [runs/mutant_survivors.rst](runs/mutant_survivors.rst).
-* Constraints for modes func and shift at both levels.
-* Layout of both levels to GDS with no router violation: scan chains stitched by location
-  (one in each engine, 17 at the top), clock trees with the SRAM clocks hung on the branch
-  gates, routing, ECO and fill, and the engine's LEF and per-corner Liberty views.
-* The engine's whole sign-off runs of commit c0d0d88 and, on the rebuilt layout and GDS,
-  of commit 3bcd703: every check passes (SIGNOFF PASS).
-* The top's whole sign-off run of commit 2ae0544, on its layout with that commit's ECO:
-  every check passes (SIGNOFF PASS, 29 checks, levels among them), and its figures stand in
-  `runs/signoff.csv`.
-* Flat timing's setup miss of 0.4 ps at two endpoints (func at SS, through engine 13's
-  `ing_data[114]`) is mended by the top's ECO of commit 2ae0544; that session now meets setup
-  by 12.0 ps, and all four sessions meet setup and hold on that layout.
-* Own checks, each seen failing on its bad inputs (the idle power check's last on commit
-  3bcd703), all run by `make signoff`: reset from X at
-  both levels, SLVT share, the floorplan check, scan shift of both final netlists, idle power
-  of the whole top (which now fails on any driver with loads that the parasitics leave
-  unannotated or partly annotated), flat timing of the hierarchy and the IR drop summed per
-  rail.
-* The top's power grid over the SRAM band: M8 and M9 at 10.8 um and wide M5 straps over each
-  SRAM (commit 6816e37). The sign-off command reads 0.93% and 1.00% of static drop on it,
-  against 2.46% and 2.42% before (`make ir-band-model` had modelled 0.67%).
-* Four of the six mutant survivors of the whole runs are caught by an engine testbench at
-  the engine's own ports ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)).
+* The testbench: 12 runs; mutants and coverage pass in the whole runs and in CI. A second
+  testbench drives one engine at its own ports. `make bench-gates` builds the top's bench
+  with a check of every channel's root and branch clock gates against the rules of the
+  specification, which catches mutant 20 in RTL runs
+  ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)).
+* Constraints for modes func and shift at both levels, and the outline goals of the locked
+  limits copied into `signoff/`.
+* Layout of both levels to GDS with no router violation. The engine's LEF and per-corner
+  Liberty views now carry the engine's own derates, and the top is laid out against them.
+* Whole sign-off runs that passed: the engine's of commits c0d0d88 and 3bcd703, and the top's
+  of commit 2ae0544 on the layout of that time (29 checks, levels among them; its figures
+  stand in `runs/signoff.csv`).
+* Hold buffers of the top counted by cause (`make hold-buffers`) and cut from 20,869
+  (1,706.7 um2) to 16,054 (1,210.2 um2) by the kit's delay cells for hold repair, larger SRAM
+  clock buffers and axi_clk balanced at the fast corner.
+* Idle power now judges standard-cell power alone, as the specification defines it, with
+  the SRAMs' share printed for information.
+* Own checks, each seen failing on its bad inputs, all run by `make signoff`: reset from X at
+  both levels, SLVT share, the floorplan check, scan shift of both final netlists, idle
+  power, flat timing of the hierarchy, the IR drop summed per rail and the clock gates'
+  check.
+* The release run's plan and summary (`make signoff`), and the hand-off set with its
+  read-back (`make handoff`, `make handoff-check`, `make handoff-check-fails`).
+* CI in three lanes side by side (see Building for its time).
 
 Open:
 
-* The cause of flat timing's miss stays: the engine's views are written without derates,
-  and the top's cell and net derates leave a view's setup and hold arcs alone, so the view
-  drops the 5% on the engine's internal data and capture clock paths (about 40 ps at the
-  pin that missed). The top's sign-off slack at the engine's inputs is optimistic by that
-  much, and flat timing is the figure that counts there. The cure is views with their
-  derates and a top timing repair against them ([runs/flat_timing.rst](runs/flat_timing.rst)).
-* The engine's timing audit took 206 minutes in its passing run of commit 3bcd703 and 98 in
-  that of commit c0d0d88, on the same inputs; why was not found.
-* The own checks reset-x, scan-shift and idle-power last ran on the top's layout before the
-  ECO of commit 2ae0544 (the final netlist differs by one inverter's threshold flavor).
-* Two mutant survivors have no test that can catch them: mutant 97 of the engine's draw
-  changes no output from any state that a reset reaches, and mutant 20 of the top's holds
-  engine 3's root clock gate open, which costs only idle power. The engine testbench that
-  catches the other four counts for mutants and coverage but not in a release run
-  ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)).
+* No single `make signoff` has run. The current top layout (commit 118501f) has had only the
+  sign-off command's timing checks; its whole run, flat timing in all four sessions, reset
+  from X, scan shift, idle power and the clock gates' check on it come with the release run.
+* The release run may take up to 7 1/4 hours when the engine's timing audit takes its
+  longest. The engine's audit took 206 minutes in its passing run of commit 3bcd703 and 98 in
+  that of commit c0d0d88 on the same inputs; why was not found.
+* `make handoff-check` fails on the top's GDS, which reaches up to 23 nm past the top's
+  outline at its south and north edges (the M1 and M2 rails on the core's edge rows, the
+  vias on them and the M5 straps that end there, and the edge cells' GCut). The engine keeps
+  a 0.54 um margin between core and die and passes. The cure is the same margin at the top,
+  which moves the grid and needs a relayout and a whole run.
+* Mutant 20 of the top's draw (engine 3's root clock gate held open) still survives the
+  sign-off command's mutants check, which runs the bench without the gate check on a
+  flattened copy of the RTL; mutant 97 of the engine's draw changes no output from any state
+  that a reset reaches. The engine testbench that catches four other survivors counts for
+  mutants and coverage but not in a release run.
+* The router's own option to leave ends that already meet the hold margin alone cut the
+  hold buffers at global route from 3,550 to 319 in a trial; it is not in the flow, since
+  whether the padding holds sign-off's hold after detailed routing was not checked.
 * The SRAM under load draws about 4.7 mW by its Liberty, against the 1.5 mW that the
-  specification's power budget assumes; the power check passes with the Liberty figure.
-* The top's own logic is 28,850 cells synthesized against 14,000 planned. Layout takes it
-  from 45,728 cells placed to 76,331 routed; in the layout of commit 65dc59c, 23,174 of such
-  added cells were hold buffers, since every port's hold budget is 0 from the mean clock
-  arrival across a deep clk tree.
+  specification's power budget assumes. The sign-off command's power figure for the top
+  (553.3 mW in the run of 2ae0544) appears to add 1.5 mW for each SRAM on top of the SRAM's
+  Liberty power; this was read from its instance report and not followed up.
+* The top's own logic is 28,850 cells synthesized, above the 28,000 ceiling of the original
+  plan; the area budget in the specification is replanned at 29,000 and gives the cause (the
+  stream buffers' flops and their inverters).
 
 ## Building
 
@@ -133,11 +151,14 @@ Verilator, OpenROAD, KLayout, Python 3, and the team's synthesis, layout, simula
 equivalence tools. [tools/README.rst](tools/README.rst) says which tool runs each step and
 which versions were used; everything tool-specific is in `tools/`.
 
-The test command is `make ci`, which `.ci/run` calls on a clean checkout (about 14 minutes on 15 cores, in a dry run of commit 0845a3e; a dry run of commit bf80370 passed in 35 minutes at low priority beside the top's whole run). It runs the lock
-check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the model's checks,
-synthesis of both levels, the engine's flow through global placement, the equivalence check
-of that netlist against the RTL, `signoff run --early` at both levels and the floorplan
-check.
+The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs 13 parts
+in three lanes side by side within 15 threads: the lock check, `signoff run --only
+lock,design,bench,coverage,mutants` at both levels (the engine's as a coverage run and a run
+of the other four checks), the model's checks, synthesis of both levels, the engine's flow
+through global placement, the equivalence check of that netlist against the RTL, `signoff
+run --early` at both levels, the floorplan checks, the boundary search's known case and the
+cell counts. Every part writes its log under `build/ci/`, and the run ends with a count of
+the parts that passed and failed. CI_TIME
 
 Other targets:
 
@@ -152,7 +173,12 @@ Other targets:
 | `make floorplan-check` | holds both layouts to the floorplan and scan targets |
 | `make flat-timing`, `make ir-sum` | flat timing of both levels' final netlists, and the IR drop of both levels per rail |
 | `make reset-x`, `make slvt`, `make scan-shift`, `make idle-power` | the own checks; each has a `-fails` target that runs its bad inputs |
-| `make signoff` | both levels to GDS, the whole sign-off command on each, then every own check |
+| `make bench-gates` | the top's testbench built with its check of the engines' clock gates, and every run |
+| `make hold-buffers` | the top's hold buffers by the class of hold path that each serves |
+| `make boundary-compare` | slack at the ten worst engine pins of each check, on the engine's views and flat, side by side |
+| `make signoff` | the release run: both levels to GDS, the whole sign-off command on each and every own check, in three lanes planned against memory; it writes `build/signoff/summary.txt` with the commit, both verdicts, each check, every part's time and the figures of the table above |
+| `make handoff`, `make handoff-check` | the set that chip integration receives, built from the signed-off layouts into `HANDOFF_DIR` (default `build/handoff`), and its read-back |
+| `make handoff-check-fails` | the read-back on bad copies of the engine's part, each of which it must turn down |
 
 `build/` holds every product and is never committed. Make it a link to a scratch folder if
 the checkout lives on a small disk. A stage is redone when the content of its inputs
