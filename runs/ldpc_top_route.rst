@@ -303,7 +303,8 @@ Layout of commit                Tree (ns)        Global route     Final (ns)    
 7a51b5b, derated views          +0.008 / 0.000   -0.029 (stop)    not reached       80,567  4.2%   not run
 72ac1ce, second setup repair    +0.008 / 0.000   +0.021 / +0.010  +0.024 / 0.000    80,603  4.5%   pass, +0.0305 / +0.0027
 f879202, hold fixes             -0.012 / +0.001  +0.012 / +0.010  +0.021 / +0.004   67,846  8.1%   slew fails, +0.0158 / +0.0089
-118501f, delay cells for hold   +0.005 / +0.010  +0.013 / +0.010  +0.020 / +0.009   68,816  3.5%   slew fails, +0.0298 / +0.0085 
+118501f, delay cells for hold   +0.005 / +0.010  +0.013 / +0.010  +0.020 / +0.009   68,816  3.5%   slew fails, +0.0298 / +0.0085
+498d140, ECO, scan_en free      as 118501f       as 118501f       +0.020 / +0.009   69,217  4.1%   not run
 ==============================  ===============  ===============  ================  ======  =====  ================================
 
 Each pair is setup / hold in ns. On 7a51b5b the hold repair at global route put in 15,117

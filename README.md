@@ -34,8 +34,8 @@ timing checks (no sign-off) met setup by 29.8 ps and hold by 8.5 ps but found 41
 enable pins at up to 334 ps of slew against the 320 ps limit, since the layout's slew repair
 ran with scan_en held at 0. The top's ECO stage now repairs slew with scan_en free
 (commit 498d140), and the current top layout is that ECO on the layout of 118501f; the
-sign-off command has not yet judged it. Reset from X, scan shift and idle power pass on the
-layout of 118501f. On the layout of commit f879202 the top's
+sign-off command has not yet judged it. Reset from X and scan shift pass on the layout of
+118501f; idle power last ran on the layout of 72ac1ce. On the layout of commit f879202 the top's
 slack on the views agrees with flat timing within 0.7 ps at the ten worst engine pins of
 each check ([runs/flat_timing.rst](runs/flat_timing.rst)). The runs are in
 [runs/signoff_whole.rst](runs/signoff_whole.rst) and
@@ -65,16 +65,16 @@ were measured on.
 | Results | bit-exact to the reference model | every run passes | bench check of the whole runs |
 | Coverage | 90% of lines and branches | engine 100% and 100%, top 100% and 100% | coverage check, whole runs and CI |
 | Engine size | 26,000 cells (ceiling 52,000); replanned at 30,000 synthesized | 29,617 cells, 3,444 flops; 34,223 routed | [runs/synth_first.rst](runs/synth_first.rst) |
-| Top's own size | 14,000 cells (ceiling 28,000); replanned at 29,000 synthesized, 76,500 after layout | 28,850 cells synthesized; 68,816 routed (layout of 118501f), of which 16,054 hold buffers | [runs/synth_first.rst](runs/synth_first.rst), [runs/ldpc_top_route.rst](runs/ldpc_top_route.rst) |
+| Top's own size | 14,000 cells (ceiling 28,000); replanned at 29,000 synthesized, 76,500 after layout | 28,850 cells synthesized; 69,217 routed (the ECO of 498d140), of which 16,054 hold buffers | [runs/synth_first.rst](runs/synth_first.rst), [runs/ldpc_top_route.rst](runs/ldpc_top_route.rst) |
 | Outline | about 2:1; engine at most 8,900 um2, top at most 223,000 um2 (goals) | engine 72.144 x 122.040 um (8,804 um2); top 667.44 x 332.64 um (222,017 um2, 2.01:1) | [runs/ldpc_top_route.rst](runs/ldpc_top_route.rst), the goals check of the whole runs |
-| SLVT share | at most 35% at each level | engine 0.4% (135 of 34,223); top 3.5% (layout of 118501f) | `make slvt` |
+| SLVT share | at most 35% at each level | engine 0.4% (135 of 34,223); top 4.1% (2,869 of 69,217, the ECO of 498d140) | `make slvt` |
 | Engine utilization | 52% | 50.2% placed, 53.8% routed | [runs/ldpc_engine_route.rst](runs/ldpc_engine_route.rst) |
 | Channels between engines | at most 12 um | 11.664 um | `make floorplan-check` (layout of f879202) |
-| Routing layers | engine M1 to M6, top M1 to M7, M8 and M9 power | engine to M6 and top to M7, both with no router violation (layout of 118501f) | [runs/ldpc_top_route.rst](runs/ldpc_top_route.rst) |
+| Routing layers | engine M1 to M6, top M1 to M7, M8 and M9 power | engine to M6 and top to M7, both with no router violation (the ECO of 498d140) | [runs/ldpc_top_route.rst](runs/ldpc_top_route.rst) |
 | Static IR drop | 3% per rail (engine 1%, top 2%) | top 0.93% on VDD and 1.00% on VSS (whole run, 2ae0544); engine 0.17% and 0.24% | ir check of the whole runs, `make ir-sum` |
 | Idle power | standard-cell power at idle at most 15% of full load | 8.67% (13.14 mW idle, 151.55 mW full load: the engines and the top's own cells); with the 64 SRAMs 4.73% (21.39 of 452.56 mW), for information only (layout of 72ac1ce) | `make idle-power` |
-| Scan | every flop in a chain, no bit lost | engine 1 chain, top 17 chains of 66,821 flops with the engines, flushed without error (layout of 2ae0544 before its ECO) | `make scan-shift` on the final netlists |
-| Reset | no control output unknown after reset | passes on RTL, synthesized and final netlists of both levels (layout of 2ae0544 before its ECO) | `make reset-x` |
+| Scan | every flop in a chain, no bit lost | engine 1 chain, top 17 chains of 66,821 flops with the engines, flushed without error (layout of 118501f) | `make scan-shift` on the final netlists |
+| Reset | no control output unknown after reset | passes on RTL, synthesized and final netlists of both levels (layout of 118501f) | `make reset-x` |
 | Clock uncertainty, port budgets | 35 ps setup, 8 ps hold; ingress 530 ps, egress 590 ps, AXI4-Lite 1,290 ps | in the SDC; sdc, constrained and clocks checks pass at both levels | whole sign-off runs |
 
 Figures that rest on the SRAM's timing view are estimates, because the platform gives that
@@ -116,9 +116,10 @@ Closed:
 
 Open:
 
-* No single `make signoff` has run. The current top layout (commit 118501f) has had only the
-  sign-off command's timing checks; its whole run, flat timing in all four sessions, reset
-  from X, scan shift, idle power and the clock gates' check on it come with the release run.
+* No single `make signoff` has run. The current top layout, the ECO of commit 498d140 on the
+  layout of 118501f, has not been judged by the sign-off command; its whole run, flat timing
+  in all four sessions, idle power and the clock gates' check come with the release run.
+  Reset from X and scan shift passed on the layout of 118501f before that ECO.
 * The release run may take up to 7 1/4 hours when the engine's timing audit takes its
   longest. The engine's audit took 206 minutes in its passing run of commit 3bcd703 and 98 in
   that of commit c0d0d88 on the same inputs; why was not found.
@@ -158,7 +159,9 @@ of the other four checks), the model's checks, synthesis of both levels, the eng
 through global placement, the equivalence check of that netlist against the RTL, `signoff
 run --early` at both levels, the floorplan checks, the boundary search's known case and the
 cell counts. Every part writes its log under `build/ci/`, and the run ends with a count of
-the parts that passed and failed. CI_TIME
+the parts that passed and failed. A clean-clone dry run of commit 25d1f22, alone on this
+machine (15 cores, 47 GB), passed every part in 19 minutes 30 seconds, with no process above
+14.7 GB; the longest lane was the engine's coverage (327 s) and the top's function run (836 s).
 
 Other targets:
 
