@@ -158,6 +158,8 @@ f879202     hold fixes                 views and flat       \-          \-      
                                        compared                                    0.7 ps at the ten worst engine pins
 118501f     delay cells for hold       electrical fails     +0.0298     +0.0085    slew repaired with scan_en free in
                                        (slew, 41 pins)                             the ECO stage
+498d140     ECO, scan_en free          timing checks pass   +0.0298     +0.0084    the current top layout for the
+                                                                                   release run
 ==========  =========================  ===================  ==========  =========  ======================================
 
 The mutants that survived the whole runs' draws, and the engine testbench that now catches

@@ -304,7 +304,7 @@ Layout of commit                Tree (ns)        Global route     Final (ns)    
 72ac1ce, second setup repair    +0.008 / 0.000   +0.021 / +0.010  +0.024 / 0.000    80,603  4.5%   pass, +0.0305 / +0.0027
 f879202, hold fixes             -0.012 / +0.001  +0.012 / +0.010  +0.021 / +0.004   67,846  8.1%   slew fails, +0.0158 / +0.0089
 118501f, delay cells for hold   +0.005 / +0.010  +0.013 / +0.010  +0.020 / +0.009   68,816  3.5%   slew fails, +0.0298 / +0.0085
-498d140, ECO, scan_en free      as 118501f       as 118501f       +0.020 / +0.009   69,217  4.1%   not run
+498d140, ECO, scan_en free      as 118501f       as 118501f       +0.020 / +0.009   69,217  4.1%   pass, +0.0298 / +0.0084
 ==============================  ===============  ===============  ================  ======  =====  ================================
 
 Each pair is setup / hold in ns. On 7a51b5b the hold repair at global route put in 15,117
@@ -325,7 +325,8 @@ That was not the whole cause. On 118501f sign-off found 41 pins over the limit, 
 where scan_en is held at 0 and its nets carry no slew: this flow read 20 ps at those pins,
 and 342 ps with scan_en free, with 80 pins over 320 ps. Sign-off times slew in both modes
 alike. The ECO stage now repairs slew with scan_en free (498d140); the earlier stages
-still repair it in the functional case.
+still repair it in the functional case. On that ECO (410 buffers, 510 cells resized) the
+sign-off command's timing checks pass, electrical included: setup +29.8 ps, hold +8.4 ps.
 
 ``make hold-buffers`` on the final layout of commit 118501f counts 16,054 hold buffers
 (1,210.2 um2: 11,485 from the tree's repair and 4,569 from global route's), against 20,869

@@ -33,8 +33,9 @@ axi_clk balanced at the fast corner. On the layout of commit 118501f the sign-of
 timing checks (no sign-off) met setup by 29.8 ps and hold by 8.5 ps but found 41 scan
 enable pins at up to 334 ps of slew against the 320 ps limit, since the layout's slew repair
 ran with scan_en held at 0. The top's ECO stage now repairs slew with scan_en free
-(commit 498d140), and the current top layout is that ECO on the layout of 118501f; the
-sign-off command has not yet judged it. Reset from X and scan shift pass on the layout of
+(commit 498d140), and the current top layout is that ECO on the layout of 118501f. On it
+the sign-off command's timing checks alone (corners, parasitics, slack, electrical; no
+sign-off) pass: setup +29.8 ps, hold +8.4 ps, no pin over its slew limit. Reset from X and scan shift pass on the layout of
 118501f; idle power last ran on the layout of 72ac1ce. On the layout of commit f879202 the top's
 slack on the views agrees with flat timing within 0.7 ps at the ten worst engine pins of
 each check ([runs/flat_timing.rst](runs/flat_timing.rst)). The runs are in
@@ -57,7 +58,7 @@ were measured on.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | engine: setup +0.056 ns, hold +0.011 ns (whole run, 3bcd703); top: setup +0.0298 ns, hold +0.0085 ns (timing checks, layout of 118501f, which failed on slew) | [runs/signoff_whole.rst](runs/signoff_whole.rst), [runs/ldpc_top_route.rst](runs/ldpc_top_route.rst) |
+| Core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | engine: setup +0.056 ns, hold +0.011 ns (whole run, 3bcd703); top: setup +0.0298 ns, hold +0.0084 ns, electrical passes (timing checks only, the ECO of 498d140) | [runs/signoff_whole.rst](runs/signoff_whole.rst), [runs/ldpc_top_route.rst](runs/ldpc_top_route.rst) |
 | AXI4-Lite clock | 425 MHz | axi_clk setup +0.304 ns at SS, hold +0.009 ns at FF, in the top's whole run of 2ae0544 | [runs/signoff_whole.rst](runs/signoff_whole.rst) |
 | Flat timing | both levels with their parasitics, both modes, both corners | on the layout of 2ae0544: func at SS setup +0.012 ns, hold +0.019 ns; func at FF setup +0.262 ns, hold +0.009 ns; shift at SS +8.123 / +0.029 ns; shift at FF +8.406 / +0.011 ns. On the layout of f879202 only the engine pins' comparison ran: views and flat within 0.7 ps | `make flat-timing`, `make boundary-compare`, [runs/flat_timing.rst](runs/flat_timing.rst) |
 | Placed timing | setup slack at SS after placement of at least -0.059 ns (5% of the period) | engine +0.112 ns; top +0.089 ns | [runs/ldpc_engine_place.rst](runs/ldpc_engine_place.rst), [runs/ldpc_top_route.rst](runs/ldpc_top_route.rst) |
@@ -117,7 +118,7 @@ Closed:
 Open:
 
 * No single `make signoff` has run. The current top layout, the ECO of commit 498d140 on the
-  layout of 118501f, has not been judged by the sign-off command; its whole run, flat timing
+  layout of 118501f, has passed only the sign-off command's timing checks; its whole run, flat timing
   in all four sessions, idle power and the clock gates' check come with the release run.
   Reset from X and scan shift passed on the layout of 118501f before that ECO.
 * The release run may take up to 7 1/4 hours when the engine's timing audit takes its
