@@ -6,7 +6,8 @@ CI_LOGS := $(BUILD)/ci
 #   coverage (7): the engine's coverage, then the top's function run
 #   engine (5): synthesis, the engine's placement and equivalence, the layout checks, cells,
 #     then the engine's function run
-#   checks (3): lock, the top's early run, the model's checks, the engine's early run
+#   checks (3): lock, the top's early run, the model's checks, the proofs, the engine's early
+#     run
 # Memory sets the order. Every Verilator elaboration of the RTL holds about 15 GB, and a
 # sign-off run starts its elaborations without waiting for memory, so we let no more than two
 # overlap. The engine's coverage and the top's function run each start two at once, one after
@@ -89,7 +90,7 @@ ci-engine-function: ci-cells
 
 # Checks lane
 
-.PHONY: ci-lock ci-top-early ci-model ci-engine-early
+.PHONY: ci-lock ci-top-early ci-model ci-proofs ci-engine-early
 ci-lock:
 	$(call ci_part,lock,signoff lock && $(call ci_make,1,design-files))
 
@@ -99,5 +100,8 @@ ci-top-early: ci-lock ci-top-synthesis
 ci-model: ci-top-early
 	$(call ci_part,model,$(call ci_make,1,model-check))
 
-ci-engine-early: ci-model ci-engine-placement
+ci-proofs: ci-model
+	$(call ci_part,proofs,$(call ci_make,1,mutant97-proof mutant97-proof-fails))
+
+ci-engine-early: ci-proofs ci-engine-placement
 	$(call ci_part,engine-early,signoff run signoff/ldpc_engine.toml -j $(CI_CHECKS_CORES) --early $(ENGINE_PLACED_DEF) --out $(SIGNOFF_OUT)/ldpc_engine.early)

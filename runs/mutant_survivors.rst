@@ -182,6 +182,37 @@ engine does not advance. So whenever ``active_next`` is low, ``loading_next`` is
 starts from all zeros, where ``loading`` is low, and that state is where it found its
 difference. No test can catch this mutant, and it stays a survivor.
 
+How it was shown
+~~~~~~~~~~~~~~~~
+
+``make mutant97-proof`` proves it. It makes the mutated copy of the sequencer from the RTL
+(the one line of the draw, checked to be the only change), puts it beside the sequencer in
+``tb/formal/sequencer_m97_miter.sv`` with the same inputs, and proves by k-induction (SymbiYosys
+with Yices, depth 10 steps, both clock edges modelled) that after two rising edges with reset
+low every output of the two copies agrees at every later step. The proof carries, as
+assertions that it also proves, that every register of the two copies agrees, that an idle
+sequencer is loading at group 0 and that the decision cycle is group 0 of an iteration.
+
+What the proof assumes:
+
+* Every input of the sequencer changes only at a rising edge of ``clk`` (each comes from a
+  register in the engine), and otherwise takes any value at any cycle: no frame, egress or
+  configuration order is assumed.
+* ``scan_en`` is 0 (mode func) and the engine's root gate is open (``gated_clk`` is
+  ``clk``). A closed root gate holds every gated register of both copies alike.
+* The sequencer's three clock gates are the kit's ICG cell, modelled by
+  ``tb/formal/icg_model.sv`` as a latch open while the clock is low, ANDed with the clock. The
+  cell's own model was not read by the proof.
+* The proof covers the sequencer alone. The rest of the engine reads ``align_group`` only
+  through the sequencer's outputs, which the proof compares.
+
+``make mutant97-proof-fails`` gives it two bad inputs, and both end in FAIL with a
+counterexample: the same miter with the reset condition taken out (the copies may then start
+apart, as in a check from all zeros), and a mutant that does change the outputs
+(``~loading_next`` stuck at 1), which the output comparison catches at step 9. Both targets
+run in CI. Run on commit 46311ce's RTL (the RTL of the freeze): the proof passed in about
+1 s, and both bad inputs failed.
+
 Mutant 20 holds a clock gate open. Each of the engine's registers that the root gate stops
 either holds its own next value while the engine is idle or sits behind a leaf gate whose
 enable is low, so the extra edges change no output. We read this for the sequencer's

@@ -131,8 +131,11 @@ Open:
   which moves the grid and needs a relayout and a whole run.
 * Mutant 20 of the top's draw (engine 3's root clock gate held open) still survives the
   sign-off command's mutants check, which runs the bench without the gate check on a
-  flattened copy of the RTL; mutant 97 of the engine's draw changes no output from any state
-  that a reset reaches. The engine testbench that catches four other survivors counts for
+  flattened copy of the RTL. Mutant 97 of the engine's draw changes no output from any state
+  that a reset reaches; `make mutant97-proof` proves that for the sequencer by k-induction,
+  under the assumptions listed in
+  [runs/mutant_survivors.rst](runs/mutant_survivors.rst), and the sign-off command still
+  counts it a survivor. The engine testbench that catches four other survivors counts for
   mutants and coverage but not in a release run.
 * The router's own option to leave ends that already meet the hold margin alone cut the
   hold buffers at global route from 3,550 to 319 in a trial; it is not in the flow, since
@@ -153,13 +156,13 @@ Verilator, OpenROAD, KLayout, Python 3, and the team's synthesis, layout, simula
 equivalence tools. [tools/README.rst](tools/README.rst) says which tool runs each step and
 which versions were used; everything tool-specific is in `tools/`.
 
-The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs 13 parts
+The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs 14 parts
 in three lanes side by side within 15 threads: the lock check, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels (the engine's as a coverage run and a run
 of the other four checks), the model's checks, synthesis of both levels, the engine's flow
 through global placement, the equivalence check of that netlist against the RTL, `signoff
-run --early` at both levels, the floorplan checks, the boundary search's known case and the
-cell counts. Every part writes its log under `build/ci/`, and the run ends with a count of
+run --early` at both levels, the floorplan checks, the boundary search's known case, the cell counts
+and the proof of mutant 97 with its bad inputs. Every part writes its log under `build/ci/`, and the run ends with a count of
 the parts that passed and failed. A clean-clone dry run of commit 25d1f22, alone on this
 machine (15 cores, 47 GB), passed every part in 19 minutes 30 seconds, with no process above
 14.7 GB; the longest lane was the engine's coverage (327 s) and the top's function run (836 s).
@@ -178,6 +181,7 @@ Other targets:
 | `make flat-timing`, `make ir-sum` | flat timing of both levels' final netlists, and the IR drop of both levels per rail |
 | `make reset-x`, `make slvt`, `make scan-shift`, `make idle-power` | the own checks; each has a `-fails` target that runs its bad inputs |
 | `make bench-gates` | the top's testbench built with its check of the engines' clock gates, and every run |
+| `make mutant97-proof` | proves that mutant 97 of the engine's draw changes no output of the sequencer after a reset; `make mutant97-proof-fails` gives the proof two bad inputs |
 | `make hold-buffers` | the top's hold buffers by the class of hold path that each serves |
 | `make boundary-compare` | slack at the ten worst engine pins of each check, on the engine's views and flat, side by side |
 | `make signoff` | the release run: both levels to GDS, the whole sign-off command on each and every own check, in three lanes planned against memory; it writes `build/signoff/summary.txt` with the commit, both verdicts, each check, every part's time and the figures of the table above |
