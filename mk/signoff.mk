@@ -94,9 +94,12 @@ PART_engine-build = $(SUBMAKE) views-engine gds-engine
 PART_top-build = $(SUBMAKE) gds-top picture-route-top picture-route-engine
 NEEDS_top-build := engine-build
 
-PART_engine-run = signoff run signoff/ldpc_engine.toml -j $(ENGINE_RUN_CORES)
+# SIGNOFF_BARS=--release gives both whole runs the release bars, where nothing may be open and
+# the engine's own testbench no longer counts; the release is then signed off by this run.
+SIGNOFF_BARS ?=
+PART_engine-run = signoff run signoff/ldpc_engine.toml -j $(ENGINE_RUN_CORES) $(SIGNOFF_BARS)
 NEEDS_engine-run := engine-build
-PART_top-run = signoff run signoff/ldpc_top.toml -j $(TOP_RUN_CORES)
+PART_top-run = signoff run signoff/ldpc_top.toml -j $(TOP_RUN_CORES) $(SIGNOFF_BARS)
 NEEDS_top-run := engine-build top-build
 AFTER_top-run := engine-run flat-timing-func
 
@@ -177,6 +180,7 @@ signoff-parts: $(addprefix signoff-part-,$(SIGNOFF_PARTS))
 signoff:
 	@rm -rf $(SIGNOFF_PARTS_DIR) $(SIGNOFF_SUMMARY) && mkdir -p $(SIGNOFF_PARTS_DIR)
 	@{ git rev-parse HEAD; git status --porcelain --untracked-files=normal; } > $(SIGNOFF_PARTS_DIR)/commit.txt
+	@echo '$(SIGNOFF_BARS)' > $(SIGNOFF_PARTS_DIR)/bars.txt
 	@date +%s > $(SIGNOFF_PARTS_DIR)/started
 	@$(MAKE) --no-print-directory -k -j 3 signoff-parts
 	@date +%s > $(SIGNOFF_PARTS_DIR)/ended

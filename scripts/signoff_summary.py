@@ -166,6 +166,10 @@ def main():
     if commit:
         state = "clean tree" if len(commit) == 1 else f"tree not clean, {len(commit) - 1} changed or untracked files"
         out.add(f"Release run of commit {commit[0][:12]} ({state})")
+        bars_file = args.parts / "bars.txt"
+        bars = bars_file.read_text().strip() if bars_file.is_file() else ""
+        out.add("Whole runs with the release bars (--release)" if bars == "--release"
+                else f"Whole runs with the bars {bars}" if bars else "Whole runs with the sign-off bars")
         if end_commit and end_commit != commit[0]:
             out.add(f"The branch moved to {end_commit[:12]} during the run; the parts read the files of the working tree.")
     else:

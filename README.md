@@ -184,7 +184,7 @@ Other targets:
 | `make mutant97-proof` | proves that mutant 97 of the engine's draw changes no output of the sequencer after a reset; `make mutant97-proof-fails` gives the proof two bad inputs |
 | `make hold-buffers` | the top's hold buffers by the class of hold path that each serves |
 | `make boundary-compare` | slack at the ten worst engine pins of each check, on the engine's views and flat, side by side |
-| `make signoff` | the release run: both levels to GDS, the whole sign-off command on each and every own check, in three lanes planned against memory; it writes `build/signoff/summary.txt` with the commit, both verdicts, each check, every part's time and the figures of the table above |
+| `make signoff` | the release run: both levels to GDS, the whole sign-off command on each and every own check, in three lanes planned against memory; it writes `build/signoff/summary.txt` with the commit, both verdicts, each check, every part's time and the figures of the table above; `make signoff SIGNOFF_BARS=--release` gives both whole runs the release bars |
 | `make handoff`, `make handoff-check` | the set that chip integration receives, built from the signed-off layouts into `HANDOFF_DIR` (default `build/handoff`), and its read-back |
 | `make handoff-check-fails` | the read-back on bad copies of the engine's part, each of which it must turn down |
 
