@@ -347,6 +347,62 @@ global route (4,885 of them at the tree). Those trials used the views without de
 the delay cells free for every repair; which of the two moved the SRAM pins was not
 established. The stream ports and the scan hops stay for the reasons given above.
 
+Core margin at the south and north edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hand-off read-back found the top's GDS 23 nm past its outline at the south and north
+edges: the M1 and M2 rails of the edge rows, their vias, the M5 straps that end on them and
+the edge cells' GCut reach past a row's edge, and the rows stood on the die's edge. From this
+change the rows stop one row (0.27 um) short of the south and north edges; the die, the
+engines, the SRAMs and the grid's pitch stay, and the west and east edges keep their rows on
+the die's edge, where nothing reaches past it. The top's read-back of the GDS
+(``scripts/handoff_gds.py``, with the outline of the LEF) on the final layout below::
+
+  gds: ldpc_top with 225 cells below it, 667.440 x 332.640 um within the LEF's 667.44 x 332.64 um
+
+against, on the layout of commit 46311ce rebuilt by the release run::
+
+  FAIL: the layout spans (0,-0.023;667.44,332.663) um, past the LEF's 667.44 x 332.64 um on 17 layers
+
+The whole hand-off read-back (``make handoff-check``) has not run on it, since the hand-off
+set is built from a release run's databases.
+
+Laid out from the floorplan at 4 threads, in a build folder of its own, with the engine's
+views unchanged. Flow figures are setup / hold in ns; sign-off is ``signoff run --only
+corners,parasitics,slack,electrical`` at 4 cores (33 to 38 minutes), which is no sign-off.
+
+==========================================  ===============  ===============  ================  ======  =====  ================================
+Layout                                      Tree             Global route     Final             Cells   SLVT   Sign-off timing checks
+==========================================  ===============  ===============  ================  ======  =====  ================================
+core margin, ECO as at 498d140              +0.019 / +0.001  +0.023 / +0.010  +0.021 / +0.010   67,375  5.6%   slew fails, +0.0229 / +0.0082
+core margin, crossing drivers by length     as above         as above         +0.021 / +0.010   67,375  5.6%   pass, +0.0233 / +0.0081
+trial: stream nets cut at the band's edge   +0.000 / +0.010  +0.016 / +0.010  route -0.028 /   72,724  4.8%   not run (dropped)
+                                                                              -0.010
+==========================================  ===============  ===============  ================  ======  =====  ================================
+
+On the first layout sign-off found one pin over the 320 ps slew limit, at SS in both modes:
+``output220794/A`` at 354.9 ps, the output buffer of ``egr_data[947]`` at the north edge.
+Its crossing net runs 200 um from a BUFx4 at the band's south side (engine 7's egress) over
+the band and engine 15. This flow read 294 ps there on the final layout, and 182 ps at the
+start of the ECO, where crossing drivers are judged against a 250 ps limit: on the same route
+the net's capacitance rose from 31 to 48 fF, nearly all of it coupling, once the ECO had
+routed its neighbours again, and sign-off read 1.21 times this flow's final figure. The
+ECO now gives the strong driver (BUFx8) to every crossing net that slews over 200 ps at its
+start or runs further than 170 um (663 drivers, against 177 before); those are the nets that
+cross the band as well as an engine row. This flow then read the worst crossing load at 271
+ps, and sign-off 308.3 ps at ``output220679/A`` (its flow figure 243 ps, a ratio of 1.27),
+with setup +23.3 ps
+(``g_channel[5].u_egress.in_ready`` into engine 5's ``egr_ready``) and hold +8.1 ps at FF.
+
+The trial cut every such net at the band's near edge with one more buffer, so that the
+crossing net spanned one engine row. Repair then put 8,604 buffers on the band's new nets,
+the cells rose by 5,300 and the route stage missed setup by 28.5 ps at
+``egr_data[1126]``, behind a clock launch of 872 ps; it was dropped.
+
+``make hold-buffers`` on the final layout counts 13,807 hold buffers (1,012.5 um2: 4,742
+from the tree's repair and 9,065 from global route's), against 16,054 on the layout of
+118501f.
+
 Power grid
 ----------
 

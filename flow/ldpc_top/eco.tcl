@@ -31,7 +31,16 @@ report_stage 4_3_eco.before
 # placement, so that only new and resized cells move.
 set eco_setup_margin 20
 set eco_slew_margin 20
-set crossing_slew_limit 250
+# The crossing limit keeps room for the gap to sign-off, which read the far end of a crossing
+# net 1.21 times this flow's final figure (355 ps against 294 at egr_data[947]'s output
+# buffer, on the first layout with the core's south and north margins). The extraction that
+# this round starts from can read a long crossing net far lighter than the final one (that
+# net: 31 fF here, 48 fF after the round, on the same route, so 182 ps here against 294), so
+# a net that runs further than crossing_long_net also takes the strong driver. The long nets
+# are those that cross the band as well as an engine row (about 200 um); the others cross
+# one engine row (about 125 um).
+set crossing_slew_limit 200
+set crossing_long_net 170
 set crossing_strong_buffer BUFx8_ASAP7_75t_R
 
 set places {}
@@ -51,7 +60,10 @@ foreach net [$block getNets] {
   if {![string match crossing* [$net getName]]} continue
   set driver ""
   set worst 0.0
+  set points {}
   foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $x $y]
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
       continue
@@ -59,7 +71,10 @@ foreach net [$block getNets] {
     set pin [get_pins "[string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
     set worst [expr {max($worst, [get_property $pin slew_max])}]
   }
-  if {$driver eq "" || $worst <= $crossing_slew_limit} continue
+  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+  set span [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / [$block getDbUnitsPerMicron]}]
+  if {$driver eq "" || ($worst <= $crossing_slew_limit && $span <= $crossing_long_net)} continue
   if {[[$driver getMaster] getName] eq $crossing_strong_buffer} continue
   $driver swapMaster $strong_master
   incr upsized

@@ -27,7 +27,13 @@ set height [expr {2 * $engine_height + $array_band + 2 * $array_margin}]
 puts [format "top outline: %.3f x %.3f um (%.2f:1), engines %.3f x %.3f um" \
   $width $height [expr {$width / $height}] $engine_width $engine_height]
 
-initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
+# The rows stop one row short of the south and north edges. The rails of an edge row, their
+# vias, the straps that end on it and the edge cells' GCut reach about 23 nm past a row's
+# edge; with the rows on the die's edge they reached past the outline into a neighbour's
+# space. The west and east edges end the rows on the die's edge with nothing past it.
+set core_margin_y 0.27
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] \
+  -core_area [list 0 $core_margin_y $width [expr {$height - $core_margin_y}]]
 make_kit_tracks
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
