@@ -345,20 +345,25 @@ From commit 7a51b5b the views carry the engine's derates. On the top's layout
 of commit f879202 the top's slack on them agrees with flat timing within 0.7 ps
 at the ten worst engine pins of each check at the slow corner (``make
 boundary-compare``). The sign-off command's timing checks on the top's layout
-of commit 118501f are the latest; its whole run has not been made.
+of commit fb4965c are the latest (setup +23.3 ps at SS, hold +8.1 ps at FF);
+its whole run has not been made.
 
 Not checked
 -----------
 
 * The hand-off set was built from copies of the layouts of commits 3bcd703
   (engine) and 2ae0544 (top) and read back; every part passed except the top's
-  GDS, which reaches up to 23 nm past the top's outline at its south and north
+  GDS, which reached up to 23 nm past the top's outline at its south and north
   edges (the rails and vias of the edge rows, the M5 straps that end there and
-  the edge cells' GCut). An integrator should keep that much clear around the
-  top until its core gets the engine's 0.54 um margin.
-* ``make reset-x`` and ``make scan-shift`` last ran on the top's layout before
-  the ECO of commit 2ae0544, and ``make idle-power`` on the layout of commit
-  72ac1ce; none has run on the current layout of commit 118501f.
+  the edge cells' GCut). From commit fb4965c the top's rows stop 0.27 um short of
+  those edges, and the GDS read-back of the layout built from it lies within the
+  outline (run record "Top clock trees and routing", section "Core margin at the
+  south and north edges").
+  No hand-off set has yet been built from that layout, so the whole read-back has
+  not run on it.
+* ``make reset-x`` and ``make scan-shift`` last ran on the top's layout of
+  commit 118501f, before its ECO, and ``make idle-power`` on the layout of commit
+  72ac1ce; none has run on the current layout of commit fb4965c.
 * Only scan shift is timed. No capture mode is constrained, and no test pattern
   was generated or simulated.
 * The kit has no antenna rules and no LVS deck. LVS traced the GDS's metal and

@@ -158,9 +158,25 @@ f879202     hold fixes                 views and flat       \-          \-      
                                        compared                                    0.7 ps at the ten worst engine pins
 118501f     delay cells for hold       electrical fails     +0.0298     +0.0085    slew repaired with scan_en free in
                                        (slew, 41 pins)                             the ECO stage
-498d140     ECO, scan_en free          timing checks pass   +0.0298     +0.0084    the current top layout for the
-                                                                                   release run
+498d140     ECO, scan_en free          timing checks pass   +0.0298     +0.0084    the layout of the first release run
+fb4965c     core margin, ECO as at     electrical fails     +0.0229     +0.0082    long crossing nets take the strong
+            498d140                    (slew, 1 pin)                               driver in the ECO
+fb4965c     core margin, crossing      timing checks pass   +0.0233     +0.0081    the current top layout; its GDS lies
+            drivers by length                                                      within the outline
 ==========  =========================  ===================  ==========  =========  ======================================
+
+Release runs
+------------
+
+``make signoff`` from a clean checkout, recorded in make_signoff.rst.
+
+==========  ===========================================  ======================================
+Commit      Result                                       What it decided
+==========  ===========================================  ======================================
+46311ce     stopped after 2 h 21 min; builds, SLVT and   its order does not fit a session: the
+            floorplan checks passed; the engine's whole  engine's audits slow beside a large
+            run went on alone                            flat-timing session
+==========  ===========================================  ======================================
 
 The mutants that survived the whole runs' draws, and the engine testbench that now catches
 four of them, are in mutant_survivors.rst.

@@ -1,0 +1,83 @@
+Release runs (``make signoff``)
+===============================
+
+Each ``make signoff`` from a clean checkout is recorded here, whether it ended or not.
+
+First release run: commit 46311ce
+---------------------------------
+
+``make signoff`` ran from a fresh clone of commit 46311ce in a folder of its own, with an
+empty build folder, from 03:03 on the day of this record. It did not end: it was stopped
+after 2 hours 21 minutes, with the engine's whole run still in its timing audit, because the
+run as planned could no longer end within the session. The engine's whole run went on alone
+and is recorded below. No single run has yet signed the design off.
+
+Parts that ended (minutes from the part's start to its end):
+
+========================  =======  =======  ===============================================
+Part                      Result   Minutes  Figures
+========================  =======  =======  ===============================================
+floorplan-check-fails     pass     0
+ir-sum-fails              pass     0
+engine-build              pass     4        synthesis, layout, views and GDS of the engine
+flat-timing-fails         pass     4
+top-build                 pass     27       69,217 cells, setup +0.020 ns, hold +0.009 ns
+                                            (the flow's final figures, the same as on the
+                                            ECO of 498d140)
+slvt                      pass     0        top 4.1% (2,869 of 69,217)
+slvt-fails                pass     0
+floorplan-check           pass     0        53 passed, 0 failed
+flat-timing-func          stopped  80       its slow session was ranking the engine pins'
+                                            far-side loads by slack (28.7 GB)
+========================  =======  =======  ===============================================
+
+The other parts (the top's whole run, the flat shift sessions, reset from X, scan shift,
+idle power with their bad inputs, the clock gates' bench and the IR sum) had not started.
+
+Why it could not end
+~~~~~~~~~~~~~~~~~~~~
+
+The laid-out levels came faster than planned (engine 4 minutes, top 27, against 45 and 40),
+so the chain is set by the whole runs. The engine's whole run finished all its checks but
+the timing audit in 38 minutes (``PASS mutants ... 2291 s`` was its last). Its two audits
+(modes func and shift at SS, one thread each, started 11 and 20 minutes into the run) then
+ran beside the functional flat-timing session (8 threads, 28.7 GB) and beside layout trials
+of the top on 4 more threads.
+
+The functional audit writes one line a port in each of its two passes over the engine's 790
+ports. Counted from its output file (written in blocks, so the counts lag):
+
+=======  ====================================================  ==================================
+Minute   Beside it                                             Functional audit
+=======  ====================================================  ==================================
+11       the engine run's other checks, the top's build        started
+117      the flat session, a layout trial                      434 of 790 ports of the first pass
+120      a layout trial (the flat session stopped)
+121      a layout trial                                        518
+128      a layout trial                                        790, second pass begun
+165      layout trials                                         second pass at port 297
+226      a 4-core timing check, from minute 190 a second       ended, 22,958 lines as in the
+         flat session                                          engine's earlier whole runs
+=======  ====================================================  ==================================
+
+So the first pass went about ten times faster in the minutes after the flat session was
+stopped than beside it (4 ports a minute against 44; the two stretches hold different ports,
+so the ratio is indicative only). The audits are single threads whose speed falls sharply beside a
+large timing session, which is the likely cause of the spread between 98 and 206 minutes in
+earlier engine runs. With the planned order (functional flat sessions during the engine's
+audit, and the top's whole run of 140 to 185 minutes after both) the release run would have
+taken about 7 to 8 hours.
+
+The functional flat session itself, read from its log (the step lines give the time at each
+step's start, and the session's peak memory so far)::
+
+  ---- annotation (457 s, peak 9301060 kB)
+  ---- slack (470 s, peak 9301076 kB)
+  ---- block boundaries (2414 s, peak 28744764 kB)
+  ---- setup: far-side loads by slack (2417 s, peak 28744772 kB)
+
+Its full timing update (report_checks and the worst slacks) took 32 minutes and brought the
+session from 9.3 to 28.7 GB; the boundary pins took 3 s; the ranking of the 14,954 far-side
+loads by slack had run over 40 minutes when the session was stopped. A trial session on the
+same layout (not part of the release run) took 22.5 minutes for the full update, and one
+search through all 14,954 loads took 7.4 minutes for setup and raised the peak to 36.9 GB.

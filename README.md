@@ -26,27 +26,30 @@ replaced. No single `make signoff` from a clean checkout has yet given SIGNOFF P
 levels with every own check; until one does, the design counts as signed off by separate
 runs only.
 
-Since those runs the engine's Liberty views carry the engine's own derates (commit 7a51b5b),
-and the top was laid out again against them, with a second setup repair after the hold
-repair at global route, the kit's delay cells for hold repair, larger SRAM clock buffers and
-axi_clk balanced at the fast corner. On the layout of commit 118501f the sign-off command's
-timing checks (no sign-off) met setup by 29.8 ps and hold by 8.5 ps but found 41 scan
-enable pins at up to 334 ps of slew against the 320 ps limit, since the layout's slew repair
-ran with scan_en held at 0. The top's ECO stage now repairs slew with scan_en free
-(commit 498d140), and the current top layout is that ECO on the layout of 118501f. On it
-the sign-off command's timing checks alone (corners, parasitics, slack, electrical; no
-sign-off) pass: setup +29.8 ps, hold +8.4 ps, no pin over its slew limit. Reset from X and scan shift pass on the layout of
-118501f; idle power last ran on the layout of 72ac1ce. On the layout of commit f879202 the top's
-slack on the views agrees with flat timing within 0.7 ps at the ten worst engine pins of
-each check ([runs/flat_timing.rst](runs/flat_timing.rst)). The runs are in
-[runs/signoff_whole.rst](runs/signoff_whole.rst) and
-[runs/ldpc_top_route.rst](runs/ldpc_top_route.rst).
+The first `make signoff` ran from a clean clone of commit 46311ce and was stopped after
+2 hours 21 minutes, with the engine's whole run in its timing audit, because it could no
+longer end within the session ([runs/make_signoff.rst](runs/make_signoff.rst)). Both levels
+were rebuilt from RTL exactly (engine in 4 minutes, top in 27), and the SLVT and floorplan
+checks passed on them. The engine's two timing audits, single threads, ran far slower beside
+the functional flat-timing session (28.7 GB) than alone, which sets the run's length.
 
-`make signoff` is now the release run, planned in three lanes against the machine's cores
-and memory, and ends with a summary of the commit, both verdicts, every own check, each
-part's time and the figures of the table below (`build/signoff/summary.txt`). It has not yet
-run end to end; from the runs so far it should take 5 1/4 to 6 hours, and up to 7 1/4 when
-the engine's timing audit takes its longest (206 minutes).
+Since commit fb4965c the top's rows stop one row short of its south and north edges, so
+that no shape of its GDS reaches past the outline, and the ECO gives the strong driver to
+the long stream nets over the engines. The top was laid out again from its floorplan with
+that change: the flow's final figures are setup +21 ps and hold +10 ps, 67,375 cells and
+13,807 hold buffers, and the sign-off command's timing checks alone (corners, parasitics,
+slack, electrical; no sign-off) pass, with setup +23.3 ps, hold +8.1 ps and the worst slew
+308 ps against 320 ([runs/ldpc_top_route.rst](runs/ldpc_top_route.rst)). Its whole run, flat
+timing, reset from X, scan shift, idle power and the clock gates' check come with the
+release run. On the layout of commit f879202 the top's slack on the views agrees with flat
+timing within 0.7 ps at the ten worst engine pins of each check
+([runs/flat_timing.rst](runs/flat_timing.rst)).
+
+`make signoff` is the release run, in three lanes against the machine's cores and memory,
+and ends with a summary of the commit, both verdicts, every own check, each part's time and
+the figures of the table below (`build/signoff/summary.txt`); `SIGNOFF_BARS=--release`
+gives both whole runs the release bars. It has not yet run end to end, and with its present
+order it takes longer than a session (see Open).
 
 **RTL freeze** is declared at commit `796b0c7`, the last commit that changed `rtl/`. From
 here an RTL change needs a reason from a report, a review or a failing test, recorded in
@@ -58,7 +61,7 @@ were measured on.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | engine: setup +0.056 ns, hold +0.011 ns (whole run, 3bcd703); top: setup +0.0298 ns, hold +0.0084 ns, electrical passes (timing checks only, the ECO of 498d140) | [runs/signoff_whole.rst](runs/signoff_whole.rst), [runs/ldpc_top_route.rst](runs/ldpc_top_route.rst) |
+| Core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | engine: setup +0.056 ns, hold +0.011 ns (whole run, 3bcd703); top: setup +0.0233 ns, hold +0.0081 ns, electrical passes (timing checks only, layout of fb4965c) | [runs/signoff_whole.rst](runs/signoff_whole.rst), [runs/ldpc_top_route.rst](runs/ldpc_top_route.rst) |
 | AXI4-Lite clock | 425 MHz | axi_clk setup +0.304 ns at SS, hold +0.009 ns at FF, in the top's whole run of 2ae0544 | [runs/signoff_whole.rst](runs/signoff_whole.rst) |
 | Flat timing | both levels with their parasitics, both modes, both corners | on the layout of 2ae0544: func at SS setup +0.012 ns, hold +0.019 ns; func at FF setup +0.262 ns, hold +0.009 ns; shift at SS +8.123 / +0.029 ns; shift at FF +8.406 / +0.011 ns. On the layout of f879202 only the engine pins' comparison ran: views and flat within 0.7 ps | `make flat-timing`, `make boundary-compare`, [runs/flat_timing.rst](runs/flat_timing.rst) |
 | Placed timing | setup slack at SS after placement of at least -0.059 ns (5% of the period) | engine +0.112 ns; top +0.089 ns | [runs/ldpc_engine_place.rst](runs/ldpc_engine_place.rst), [runs/ldpc_top_route.rst](runs/ldpc_top_route.rst) |
@@ -66,12 +69,12 @@ were measured on.
 | Results | bit-exact to the reference model | every run passes | bench check of the whole runs |
 | Coverage | 90% of lines and branches | engine 100% and 100%, top 100% and 100% | coverage check, whole runs and CI |
 | Engine size | 26,000 cells (ceiling 52,000); replanned at 30,000 synthesized | 29,617 cells, 3,444 flops; 34,223 routed | [runs/synth_first.rst](runs/synth_first.rst) |
-| Top's own size | 14,000 cells (ceiling 28,000); replanned at 29,000 synthesized, 76,500 after layout | 28,850 cells synthesized; 69,217 routed (the ECO of 498d140), of which 16,054 hold buffers | [runs/synth_first.rst](runs/synth_first.rst), [runs/ldpc_top_route.rst](runs/ldpc_top_route.rst) |
-| Outline | about 2:1; engine at most 8,900 um2, top at most 223,000 um2 (goals) | engine 72.144 x 122.040 um (8,804 um2); top 667.44 x 332.64 um (222,017 um2, 2.01:1) | [runs/ldpc_top_route.rst](runs/ldpc_top_route.rst), the goals check of the whole runs |
-| SLVT share | at most 35% at each level | engine 0.4% (135 of 34,223); top 4.1% (2,869 of 69,217, the ECO of 498d140) | `make slvt` |
+| Top's own size | 14,000 cells (ceiling 28,000); replanned at 29,000 synthesized, 76,500 after layout | 28,850 cells synthesized; 67,375 routed (layout of fb4965c), of which 13,807 hold buffers | [runs/synth_first.rst](runs/synth_first.rst), [runs/ldpc_top_route.rst](runs/ldpc_top_route.rst) |
+| Outline | about 2:1; engine at most 8,900 um2, top at most 223,000 um2 (goals) | engine 72.144 x 122.040 um (8,804 um2); top 667.44 x 332.64 um (222,017 um2, 2.01:1), its rows 0.27 um inside the south and north edges | [runs/ldpc_top_route.rst](runs/ldpc_top_route.rst), the goals check of the whole runs |
+| SLVT share | at most 35% at each level | engine 0.4% (135 of 34,223); top 5.6% (3,788 of 67,375, layout of fb4965c) | `make slvt` |
 | Engine utilization | 52% | 50.2% placed, 53.8% routed | [runs/ldpc_engine_route.rst](runs/ldpc_engine_route.rst) |
 | Channels between engines | at most 12 um | 11.664 um | `make floorplan-check` (layout of f879202) |
-| Routing layers | engine M1 to M6, top M1 to M7, M8 and M9 power | engine to M6 and top to M7, both with no router violation (the ECO of 498d140) | [runs/ldpc_top_route.rst](runs/ldpc_top_route.rst) |
+| Routing layers | engine M1 to M6, top M1 to M7, M8 and M9 power | engine to M6 and top to M7, both with no router violation (layout of fb4965c) | [runs/ldpc_top_route.rst](runs/ldpc_top_route.rst) |
 | Static IR drop | 3% per rail (engine 1%, top 2%) | top 0.93% on VDD and 1.00% on VSS (whole run, 2ae0544); engine 0.17% and 0.24% | ir check of the whole runs, `make ir-sum` |
 | Idle power | standard-cell power at idle at most 15% of full load | 8.67% (13.14 mW idle, 151.55 mW full load: the engines and the top's own cells); with the 64 SRAMs 4.73% (21.39 of 452.56 mW), for information only (layout of 72ac1ce) | `make idle-power` |
 | Scan | every flop in a chain, no bit lost | engine 1 chain, top 17 chains of 66,821 flops with the engines, flushed without error (layout of 118501f) | `make scan-shift` on the final netlists |
@@ -104,7 +107,10 @@ Closed:
   stand in `runs/signoff.csv`).
 * Hold buffers of the top counted by cause (`make hold-buffers`) and cut from 20,869
   (1,706.7 um2) to 16,054 (1,210.2 um2) by the kit's delay cells for hold repair, larger SRAM
-  clock buffers and axi_clk balanced at the fast corner.
+  clock buffers and axi_clk balanced at the fast corner; 13,807 (1,012.5 um2) on the layout
+  of fb4965c.
+* The top's GDS within its outline: its rows stop one row short of the south and north
+  edges (commit fb4965c; GDS read-back of that layout).
 * Idle power now judges standard-cell power alone, as the specification defines it, with
   the SRAMs' share printed for information.
 * Own checks, each seen failing on its bad inputs, all run by `make signoff`: reset from X at
@@ -117,18 +123,21 @@ Closed:
 
 Open:
 
-* No single `make signoff` has run. The current top layout, the ECO of commit 498d140 on the
-  layout of 118501f, has passed only the sign-off command's timing checks; its whole run, flat timing
-  in all four sessions, idle power and the clock gates' check come with the release run.
-  Reset from X and scan shift passed on the layout of 118501f before that ECO.
-* The release run may take up to 7 1/4 hours when the engine's timing audit takes its
-  longest. The engine's audit took 206 minutes in its passing run of commit 3bcd703 and 98 in
-  that of commit c0d0d88 on the same inputs; why was not found.
-* `make handoff-check` fails on the top's GDS, which reaches up to 23 nm past the top's
-  outline at its south and north edges (the M1 and M2 rails on the core's edge rows, the
-  vias on them and the M5 straps that end there, and the edge cells' GCut). The engine keeps
-  a 0.54 um margin between core and die and passes. The cure is the same margin at the top,
-  which moves the grid and needs a relayout and a whole run.
+* No single `make signoff` has ended. The first, on commit 46311ce, was stopped in its
+  third hour. The current top layout (commit fb4965c) has passed only the sign-off command's
+  timing checks; its whole run, flat timing in all four sessions, reset from X, scan shift,
+  idle power and the clock gates' check have not run on it.
+* `make signoff` does not fit a session in its present order. The chain is the engine's
+  whole run, whose timing audit (two single-thread sessions) took about 3 1/2 hours in that
+  run while the functional flat-timing session ran beside it, and then the top's whole run
+  (140 to 185 minutes in earlier runs). A functional flat-timing session spends about 23 to
+  32 minutes in its full timing update (28.7 GB, most of it arrivals) and then over 40
+  minutes ranking the 14,954 far-side loads of the engine pins by their slack. A plan that
+  keeps large sessions away from the audits, and a cheaper boundary search, are the next
+  steps; neither is in place or measured end to end.
+* `make handoff-check` has not run on the current top layout. On the layout of 46311ce it
+  failed on the top's GDS, which reached 23 nm past the outline at the south and north
+  edges; the GDS read-back on the layout of fb4965c lies within the outline.
 * Mutant 20 of the top's draw (engine 3's root clock gate held open) still survives the
   sign-off command's mutants check, which runs the bench without the gate check on a
   flattened copy of the RTL. Mutant 97 of the engine's draw changes no output from any state
