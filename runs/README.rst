@@ -176,6 +176,8 @@ Commit      Result                                       What it decided
 46311ce     stopped after 2 h 21 min; builds, SLVT and   its order does not fit a session: the
             floorplan checks passed; the engine's whole  engine's audits slow beside a large
             run went on alone                            flat-timing session
+46311ce     the engine's whole run of it: SIGNOFF PASS,  the engine passes on the rebuilt
+            27 passed, 13,662 s                          layout; the audit set its length
 ==========  ===========================================  ======================================
 
 The mutants that survived the whole runs' draws, and the engine testbench that now catches

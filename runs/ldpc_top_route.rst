@@ -376,8 +376,7 @@ Layout                                      Tree             Global route     Fi
 ==========================================  ===============  ===============  ================  ======  =====  ================================
 core margin, ECO as at 498d140              +0.019 / +0.001  +0.023 / +0.010  +0.021 / +0.010   67,375  5.6%   slew fails, +0.0229 / +0.0082
 core margin, crossing drivers by length     as above         as above         +0.021 / +0.010   67,375  5.6%   pass, +0.0233 / +0.0081
-trial: stream nets cut at the band's edge   +0.000 / +0.010  +0.016 / +0.010  route -0.028 /   72,724  4.8%   not run (dropped)
-                                                                              -0.010
+trial: nets cut at the band's edge (route)  +0.000 / +0.010  +0.016 / +0.010  -0.028 / -0.010   72,724  4.8%   not run (dropped)
 ==========================================  ===============  ===============  ================  ======  =====  ================================
 
 On the first layout sign-off found one pin over the 320 ps slew limit, at SS in both modes:

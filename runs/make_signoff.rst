@@ -81,3 +81,27 @@ session from 9.3 to 28.7 GB; the boundary pins took 3 s; the ranking of the 14,9
 loads by slack had run over 40 minutes when the session was stopped. A trial session on the
 same layout (not part of the release run) took 22.5 minutes for the full update, and one
 search through all 14,954 loads took 7.4 minutes for setup and raised the peak to 36.9 GB.
+
+The engine's whole run
+~~~~~~~~~~~~~~~~~~~~~~
+
+The engine's whole run of that release run went on alone after the run was stopped, on the
+engine built from commit 46311ce in the clean clone, and ended in 13,662 s (3 h 48 min)::
+
+  PASS  mutants      2 of 2 items passed, 2291 s
+  PASS  exceptions   3 of 3 items passed, 13660 s
+  PASS  clocks       10 of 10 items passed, 13661 s
+  PASS  constrained  19 of 19 items passed, 13661 s
+  PASS  sdc          20 of 20 items passed, 13662 s
+  PASS  goals        1 of 1 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS ldpc_engine: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+Setup +55.7 ps at SS, hold +11.0 ps at FF, die 8,804.5 um2 (goal 8,900), 8.55 mW. Lines and
+branches are covered 100% and the mutants 90% by the top's bench alone, which tests the
+engine in place; that share, without the engine testbench, is what binds at a release. The
+lock check was not applicable because the clone stood in a folder without the locked
+limits beside it; ``signoff run --only lock`` on the same clone, with them beside it,
+passed at both levels (2 of 2 items each). The engine's inputs are unchanged at commit
+fb4965c, whose change is the top's alone, but a release run must judge both levels in one
+run.

@@ -29,8 +29,10 @@ runs only.
 The first `make signoff` ran from a clean clone of commit 46311ce and was stopped after
 2 hours 21 minutes, with the engine's whole run in its timing audit, because it could no
 longer end within the session ([runs/make_signoff.rst](runs/make_signoff.rst)). Both levels
-were rebuilt from RTL exactly (engine in 4 minutes, top in 27), and the SLVT and floorplan
-checks passed on them. The engine's two timing audits, single threads, ran far slower beside
+were rebuilt from RTL (engine in 4 minutes, top in 27, with the flow's figures of the
+earlier builds), and the SLVT and floorplan checks passed on them. Its engine whole run went
+on alone and gave SIGNOFF PASS (27 checks, 3 h 48 min; the lock check passed in a run of its
+own on the same clone). The engine's two timing audits, single threads, ran far slower beside
 the functional flat-timing session (28.7 GB) than alone, which sets the run's length.
 
 Since commit fb4965c the top's rows stop one row short of its south and north edges, so
