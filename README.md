@@ -174,9 +174,10 @@ of the other four checks), the model's checks, synthesis of both levels, the eng
 through global placement, the equivalence check of that netlist against the RTL, `signoff
 run --early` at both levels, the floorplan checks, the boundary search's known case, the cell counts
 and the proof of mutant 97 with its bad inputs. Every part writes its log under `build/ci/`, and the run ends with a count of
-the parts that passed and failed. A clean-clone dry run of commit 25d1f22, alone on this
-machine (15 cores, 47 GB), passed every part in 19 minutes 30 seconds, with no process above
-14.7 GB; the longest lane was the engine's coverage (327 s) and the top's function run (836 s).
+the parts that passed and failed. A clean-clone dry run of commit a1c44b7, alone on this
+machine (15 cores, 47 GB) with an empty HOME, passed all 14 parts in 16 minutes 20 seconds,
+with no process above 14.0 GB; the longest lane was the engine's coverage (263 s) and the
+top's function run (709 s).
 
 Other targets:
 
