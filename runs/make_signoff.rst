@@ -9,7 +9,7 @@ First release run: commit 46311ce
 ``make signoff`` ran from a fresh clone of commit 46311ce in a folder of its own, with an
 empty build folder, from 03:03 on the day of this record. It did not end: it was stopped
 after 2 hours 21 minutes, with the engine's whole run still in its timing audit, because the
-run as planned could no longer end within the session. The engine's whole run went on alone
+run as planned could no longer end within six hours. The engine's whole run went on alone
 and is recorded below. No single run has yet signed the design off.
 
 Parts that ended (minutes from the part's start to its end):

@@ -28,7 +28,7 @@ runs only.
 
 The first `make signoff` ran from a clean clone of commit 46311ce and was stopped after
 2 hours 21 minutes, with the engine's whole run in its timing audit, because it could no
-longer end within the session ([runs/make_signoff.rst](runs/make_signoff.rst)). Both levels
+longer end within six hours, the most that the plan allows ([runs/make_signoff.rst](runs/make_signoff.rst)). Both levels
 were rebuilt from RTL (engine in 4 minutes, top in 27, with the flow's figures of the
 earlier builds), and the SLVT and floorplan checks passed on them. Its engine whole run went
 on alone and gave SIGNOFF PASS (27 checks, 3 h 48 min; the lock check passed in a run of its
@@ -51,7 +51,7 @@ timing within 0.7 ps at the ten worst engine pins of each check
 and ends with a summary of the commit, both verdicts, every own check, each part's time and
 the figures of the table below (`build/signoff/summary.txt`); `SIGNOFF_BARS=--release`
 gives both whole runs the release bars. It has not yet run end to end, and with its present
-order it takes longer than a session (see Open).
+order it takes longer than six hours (see Open).
 
 **RTL freeze** is declared at commit `796b0c7`, the last commit that changed `rtl/`. From
 here an RTL change needs a reason from a report, a review or a failing test, recorded in
@@ -129,7 +129,7 @@ Open:
   third hour. The current top layout (commit fb4965c) has passed only the sign-off command's
   timing checks; its whole run, flat timing in all four sessions, reset from X, scan shift,
   idle power and the clock gates' check have not run on it.
-* `make signoff` does not fit a session in its present order. The chain is the engine's
+* `make signoff` does not fit within six hours in its present order. The chain is the engine's
   whole run, whose timing audit (two single-thread sessions) took about 3 1/2 hours in that
   run while the functional flat-timing session ran beside it, and then the top's whole run
   (140 to 185 minutes in earlier runs). A functional flat-timing session spends about 23 to
