@@ -41,26 +41,30 @@ early:
 # top is built by a make of its own after the engine's views.
 #
 # Memory binds the plan more than cores do. Measured peaks: a whole run about 24 GB while it
-# builds its simulation benches (its first half hour), the top's whole run 13 to 18 GB after
-# that, a functional flat-timing session 28 GB, a shift session 6.5 GB, a simulator check 11
-# to 15 GB. A functional session beside the top's benches ran the machine out of memory, and
-# beside its later checks came within 1 GB of it. So the functional sessions run while the
-# engine's run is in its timing audit (two cores and little memory), after its benches, and
-# the top's whole run starts after them. The shift sessions and the simulator checks then
-# run beside the top's whole run.
+# builds its simulation benches (its first half hour; the top's up to 40 GB of the machine),
+# the top's whole run 13 to 21 GB after that, a functional flat-timing session 28 to 30 GB,
+# a shift session 6.5 GB, a simulator check 11 to 15 GB. So no large part runs beside either
+# whole run's benches: the functional flat sessions start once the engine's benches have
+# ended and run beside its timing audit (two cores and little memory), the top's whole run
+# starts after both, and the shift sessions and the simulator checks wait for the top's
+# benches to end.
 #
-# Expected times, from the runs so far:
+# The two whole runs set the length. Each spends most of its time in the sign-off command's
+# timing audit, which searches the paths of every port in turn, twice, on one thread a mode.
+# At the engine the 128 ing_data ports take about 27 s a search, against about 1 s for the
+# others, because each reaches the lanes, the bypass loop and the syndrome bank
+# (make port-search-times; runs/make_signoff.rst). The top's whole run needs the engine's
+# report, which the engine's run writes at its end, for its power check and its levels check,
+# so it cannot start earlier. Expected times, from the runs so far:
 #
-#   0:00  engine build (about 45 min)
-#   0:45  engine whole run (98 to 206 min), top build (40 min), flat-timing-fails
-#   1:25  functional flat sessions (two of about 45 min at 8 threads)
-#   2:55  top whole run (140 to 185 min), once the engine's run has ended, with the shift
-#         sessions and the simulator checks beside it
-#   5:15  ir-sum and the summary, or up to 6:00 as the top's run varies
+#   0:00  engine build (4 min)
+#   0:04  engine whole run (3 h 30 min to 3 h 50 min), top build (27 min), the light checks
+#   0:40  functional flat sessions (two of 80 to 95 min at 8 threads)
+#   3:55  top whole run (about 3 h)
+#   4:25  shift sessions and simulator checks, beside the top's run
+#   7:00  ir-sum and the summary
 #
-# The chain of engine build, engine run and top run sets the end. When the engine's audit
-# takes its longest (206 min), the top's run starts at 4:10 and the release run takes up to
-# 7:15.
+# That is about seven hours, one more than the six that a release run may take.
 
 # Each part writes its output to PARTS/NAME.log and its result line to PARTS/NAME.result
 # (status, start and end in seconds). A part goes ahead when another fails, except that a
@@ -83,6 +87,12 @@ SUBMAKE = $(MAKE:%=%) --no-print-directory -j 1 THREADS=$(OWN_CHECK_THREADS)
 # (their benches hold the memory), or to end.
 wait_for_engine_benches = while [ ! -e $(SIGNOFF_PARTS_DIR)/engine-run.result ] && \
   [ "$$(cat $(SIGNOFF_PARTS_DIR)/engine-run.log 2>/dev/null | grep -c -E '^[A-Z/]+ +(bench|coverage|mutants|gatesim) ')" -lt 4 ]; do \
+  sleep 60; done
+
+# The shift sessions and the simulator checks wait for the top's run to finish its benches
+# (up to 40 GB), or to end or be skipped.
+wait_for_top_benches = while [ ! -e $(SIGNOFF_PARTS_DIR)/top-run.result ] && \
+  [ "$$(cat $(SIGNOFF_PARTS_DIR)/top-run.log 2>/dev/null | grep -c -E '^[A-Z/]+ +(bench|coverage|mutants|gatesim) ')" -lt 4 ]; do \
   sleep 60; done
 
 FLAT_FUNCTION_DIR := $(LEVELS)/flat_timing_func
@@ -122,7 +132,7 @@ PART_flat-timing-func = $(wait_for_engine_benches); \
   $(SUBMAKE) flat-timing FLAT_MODES=func FLAT_TIMING_DIR=$(FLAT_FUNCTION_DIR) THREADS=$(FLAT_FUNCTION_THREADS)
 NEEDS_flat-timing-func := engine-build top-build
 AFTER_flat-timing-func := floorplan-check
-PART_flat-timing-shift = $(SUBMAKE) flat-timing FLAT_MODES=shift FLAT_TIMING_DIR=$(FLAT_SHIFT_DIR)
+PART_flat-timing-shift = $(wait_for_top_benches); $(SUBMAKE) flat-timing FLAT_MODES=shift FLAT_TIMING_DIR=$(FLAT_SHIFT_DIR)
 NEEDS_flat-timing-shift := engine-build top-build
 AFTER_flat-timing-shift := flat-timing-func
 PART_reset-x = $(SUBMAKE) reset-x
@@ -188,3 +198,20 @@ signoff:
 	@python3 scripts/signoff_summary.py --parts $(SIGNOFF_PARTS_DIR) --runs $(LEVEL_RUNS) \
 	  --flat $(FLAT_FUNCTION_DIR) $(FLAT_SHIFT_DIR) --own-checks $(OWN_CHECKS) --ir-sum $(IR_SUM_DIR) \
 	  --summary $(SIGNOFF_SUMMARY)
+
+# ---- Port search times ----
+# The sign-off command's timing audit searches the paths of each port in turn, twice, on one
+# thread for each mode, and so sets the length of a whole run. This times one search for two
+# bits of each bus at SS in mode func, on the final netlist and parasitics of each level.
+PORT_SEARCH_DIR := $(SIGNOFF_OUT)/port_search
+port_search_session = mkdir -p $(PORT_SEARCH_DIR) && env DESIGN=$(1) NETLIST=$(2)/final.v SPEF=$(2)/final.spef \
+  SDC=constraints/$(1).func.sdc CORNER=slow EXTRA_LIBS="$(3)" TABLE=$(PORT_SEARCH_DIR)/$(1).table \
+  sta -no_init -no_splash -threads 1 -exit scripts/port_search_times.tcl > $(PORT_SEARCH_DIR)/$(1).log 2>&1 && \
+  cat $(PORT_SEARCH_DIR)/$(1).table || { tail -5 $(PORT_SEARCH_DIR)/$(1).log; echo "port-search-times: $(1) failed"; exit 1; }
+
+.PHONY: port-search-times port-search-times-engine port-search-times-top
+port-search-times: port-search-times-engine port-search-times-top
+port-search-times-engine:
+	@$(call port_search_session,ldpc_engine,$(ENGINE_LAYOUT),)
+port-search-times-top:
+	@$(call port_search_session,ldpc_top,$(TOP_LAYOUT),$(ENGINE_VIEWS)/ldpc_engine_SS.lib $(SRAM_LIB))

@@ -60,13 +60,15 @@ Minute   Beside it                                             Functional audit
          flat session                                          engine's earlier whole runs
 =======  ====================================================  ==================================
 
-So the first pass went about ten times faster in the minutes after the flat session was
-stopped than beside it (4 ports a minute against 44; the two stretches hold different ports,
-so the ratio is indicative only). The audits are single threads whose speed falls sharply beside a
-large timing session, which is the likely cause of the spread between 98 and 206 minutes in
-earlier engine runs. With the planned order (functional flat sessions during the engine's
-audit, and the top's whole run of 140 to 185 minutes after both) the release run would have
-taken about 7 to 8 hours.
+This record first read the difference between the two stretches as the flat session
+slowing the audit about tenfold. That reading was wrong: the two stretches hold different
+ports, and the ports differ in cost by a factor of about 30 (see "Where the engine's audit
+spends its time" below). The audit's output lists the ports in name order, so the first 434
+hold the 128 ``ing_data`` ports, the slow ones, and the 356 after them are mostly
+``mem_rdata``, which are fast. The second pass, beside layout trials only, took 98 minutes
+at the same uneven pace. With the planned order (functional flat sessions during the
+engine's audit, and the top's whole run of 140 to 185 minutes after both) the release run
+would have taken about 7 to 8 hours.
 
 The functional flat session itself, read from its log (the step lines give the time at each
 step's start, and the session's peak memory so far)::
@@ -105,3 +107,63 @@ limits beside it; ``signoff run --only lock`` on the same clone, with them besid
 passed at both levels (2 of 2 items each). The engine's inputs are unchanged at commit
 fb4965c, whose change is the top's alone, but a release run must judge both levels in one
 run.
+
+Where the engine's audit spends its time
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's checks sdc, constrained, exceptions and clocks rest on one timing
+audit in each mode at SS, a single thread each. It searches the paths from every input and
+to every output, one port at a time, before and after the SDC's exceptions. ``make
+port-search-times`` times one such search (``find_timing_paths -path_delay min_max -from``
+an input, or ``-to`` an output) for the first two bits of each bus at SS in mode func, on
+the final netlist and parasitics of each level, and multiplies by the width. It ran on the
+layouts of commit fb4965c (build of the engine unchanged since commit 6816e37), beside the
+top's whole run and its flat session, one thread::
+
+  full timing update: 52.7 s, 6892 clock infos, 15840 tags, 11935220 arrivals
+  port                     direction  width   s a search   s all bits
+  ing_data                 input     128        26.10       3341.0
+  mem_rdata                input     256         1.50        384.8
+  cfg_threshold_table      input     112         1.36        152.5
+  mem_raddr                output      7        12.56         87.9
+  cfg_iteration_limit      input       8         0.85          6.8
+  ...                      (20 more buses and ports, under 2 s each in all)
+  one pass over every port: 3984 s (66.4 min); full update 52.7 s; session 182 s
+
+So one pass over the engine's ports takes about 66 minutes of searches, 84% of them for the
+128 ``ing_data`` ports. Each of those reaches, within the cycle, the lanes' flip decisions
+(a load group's flips are its channel bits), the one-cycle bypass loop into the aligner and
+the update of the syndrome bank, so a search from it covers much of the engine. With
+clock reconvergence removal on, the timer keeps a clock state for each launching flop (6,892
+for 3,444 flops), which multiplies the arrivals that each such search carries. Two passes
+come to about 2 h 15 min; the audits of the release run took 3 h 35 min, and the rest of
+each audit (its search of every clock pair, the unconstrained points and the loops) was not
+timed. The sampled two bits may stand for their bus poorly: a search from
+``cfg_threshold_table[5]`` took 31 s in a first trial of the same kind, against 1.4 s for
+bits 0 and 1.
+
+The same measure at the top, whose engines are timed on their Liberty views::
+
+  full timing update: 27.5 s, 23608 clock infos, 55852 tags, 976788 arrivals
+  ing_data                 input    2048         0.70       1431.6
+  egr_ready                input      16         1.07         17.1
+  ...
+  one pass over every port: 1501 s (25.0 min); full update 27.5 s; session 147 s
+
+Two passes there come to under an hour, against the roughly three hours that the top's whole
+runs have taken, so at the top the port searches are not the larger part of the run.
+
+What this means for the plan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The audit's length is set by the design and the command, not by what runs beside it: on
+this machine a single-thread loop ran at the same speed with 8 and with 14 other busy
+threads (4.7, 4.6 and 4.3 s), and a pointer chase over 800 MB at the same speed beside eight
+memory copies (23.3 and 22.7 s); scripts/contention_trial.sh repeats that trial, which ran
+while the machine was otherwise idle. The
+top's whole run reads the engine's report, which the engine's run writes only at its end,
+for its power check (about an hour into the top's run) and its levels check (at its end).
+So the release run is the engine's whole run (3 h 30 min to 3 h 50 min) followed by the
+top's (about 3 hours): about seven hours, with the builds and every own check fitting beside
+them (mk/signoff.mk gives the order). That is over the six hours that a release run may
+take, and the RTL, whose load path sets the engine's audit, is frozen.

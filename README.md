@@ -32,8 +32,10 @@ longer end within six hours, the most that the plan allows ([runs/make_signoff.r
 were rebuilt from RTL (engine in 4 minutes, top in 27, with the flow's figures of the
 earlier builds), and the SLVT and floorplan checks passed on them. Its engine whole run went
 on alone and gave SIGNOFF PASS (27 checks, 3 h 48 min; the lock check passed in a run of its
-own on the same clone). The engine's two timing audits, single threads, ran far slower beside
-the functional flat-timing session (28.7 GB) than alone, which sets the run's length.
+own on the same clone). Most of that time is the sign-off command's timing audit, which
+searches the paths of every port in turn, twice, on one thread a mode; at the engine the 128
+`ing_data` ports take about 27 s a search against about 1 s for the others (`make
+port-search-times`).
 
 Since commit fb4965c the top's rows stop one row short of its south and north edges, so
 that no shape of its GDS reaches past the outline, and the ECO gives the strong driver to
@@ -129,14 +131,19 @@ Open:
   third hour. The current top layout (commit fb4965c) has passed only the sign-off command's
   timing checks; its whole run, flat timing in all four sessions, reset from X, scan shift,
   idle power and the clock gates' check have not run on it.
-* `make signoff` does not fit within six hours in its present order. The chain is the engine's
-  whole run, whose timing audit (two single-thread sessions) took about 3 1/2 hours in that
-  run while the functional flat-timing session ran beside it, and then the top's whole run
-  (140 to 185 minutes in earlier runs). A functional flat-timing session spends about 23 to
-  32 minutes in its full timing update (28.7 GB, most of it arrivals) and then over 40
-  minutes ranking the 14,954 far-side loads of the engine pins by their slack. A plan that
-  keeps large sessions away from the audits, and a cheaper boundary search, are the next
-  steps; neither is in place or measured end to end.
+* `make signoff` does not fit within six hours; it takes about seven. The chain is the
+  engine's whole run (3 1/2 to 3 3/4 hours) and then the top's (about 3 hours). The top's
+  power check (about an hour into its run) and its levels check (at its end) read the
+  engine's report, which is written when the engine's run ends, so no order of the parts
+  shortens that chain. The engine's run spends most of its time in the sign-off command's
+  timing audit, a search of each port's paths, twice, on one thread a mode, in which the 128
+  `ing_data` ports take about 27 s a search against about 1 s for the others, because each
+  reaches the lanes, the bypass loop and the syndrome bank; the RTL is frozen. At the top
+  the port searches come to under an hour of its three. The own checks fit beside the two
+  runs. An earlier reading, that the audit ran ten times slower beside a flat-timing
+  session, was wrong: the ports differ in cost, not the audit's speed
+  ([runs/make_signoff.rst](runs/make_signoff.rst)). This is the second attempt at the
+  target of six hours that misses it.
 * `make handoff-check` has not run on the current top layout. On the layout of 46311ce it
   failed on the top's GDS, which reached 23 nm past the outline at the south and north
   edges; the GDS read-back on the layout of fb4965c lies within the outline.
@@ -195,6 +202,7 @@ Other targets:
 | `make bench-gates` | the top's testbench built with its check of the engines' clock gates, and every run |
 | `make mutant97-proof` | proves that mutant 97 of the engine's draw changes no output of the sequencer after a reset; `make mutant97-proof-fails` gives the proof two bad inputs |
 | `make hold-buffers` | the top's hold buffers by the class of hold path that each serves |
+| `make port-search-times` | the time of one path search from or to each port of both levels, which sets the length of the sign-off command's timing audit |
 | `make boundary-compare` | slack at the ten worst engine pins of each check, on the engine's views and flat, side by side |
 | `make signoff` | the release run: both levels to GDS, the whole sign-off command on each and every own check, in three lanes planned against memory; it writes `build/signoff/summary.txt` with the commit, both verdicts, each check, every part's time and the figures of the table above; `make signoff SIGNOFF_BARS=--release` gives both whole runs the release bars |
 | `make handoff`, `make handoff-check` | the set that chip integration receives, built from the signed-off layouts into `HANDOFF_DIR` (default `build/handoff`), and its read-back |
