@@ -39,7 +39,7 @@ Bit j of column c is checked by check (j - s) mod 32 of block row
 row covers bit (i + s) mod 32 of every column that the row holds with shift s.
 For a column with shift 5, bit 0 is checked by check 27 and bit 5 by check 0.
 
-We use two rotations of a 32-bit word:
+The code uses two rotations of a 32-bit word:
 
 * rotr(x, s)[i] = x[(i + s) mod 32], a rotation right by s (toward bit 0).
 

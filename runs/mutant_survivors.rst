@@ -2,7 +2,7 @@ Mutant survivors
 ================
 
 The whole sign-off runs of both levels passed the mutants check with six survivors, five
-in the engine's draw and one in the top's. We read each one against the RTL and worked out
+in the engine's draw and one in the top's. Each one was read against the RTL to find
 what it changes at the ports of its level, in any cycle. Four of them change an output of
 the engine that the top never passes on, so the top's testbench could not see them. They
 are now caught by a testbench of the engine alone, ``tb/engine/ldpc_engine_tb.sv`` (run
@@ -97,7 +97,7 @@ Clock gate check in the top testbench
 -------------------------------------
 
 The specification states when each clock gate of a channel is enabled, so the top's
-testbench can hold the gates to it. We added a check to ``tb/ldpc_top_tb.sv`` that watches
+testbench can hold the gates to it. A check in ``tb/ldpc_top_tb.sv`` watches
 every channel's gated clocks (the engine's ``engine_clk`` behind its root gate, and the
 channel's ``branch_clk``) in the high phase of each clk cycle, where a gated clock is high
 exactly when its gate passed the edge. What the gates must do is worked out from the ports
@@ -116,7 +116,7 @@ work (reset, a frame held or in egress, either
 valid high)
 ==============================================  ============================================
 
-The specification gives no figure for how soon a gate closes, so we chose one edge. Every
+The specification gives no figure for how soon a gate closes, so the check allows one edge. Every
 enable term is a port or a register, so a gate can close at the first edge after the last
 work, and after a reset the flops behind a gate need one edge more to leave it. In the RTL
 that edge is the branch gate's ``reset_released`` term. No run showed a gate open later than
@@ -215,7 +215,7 @@ run in CI. Run on commit 46311ce's RTL (the RTL of the freeze): the proof passed
 
 Mutant 20 holds a clock gate open. Each of the engine's registers that the root gate stops
 either holds its own next value while the engine is idle or sits behind a leaf gate whose
-enable is low, so the extra edges change no output. We read this for the sequencer's
+enable is low, so the extra edges change no output. This was read for the sequencer's
 registers only, and the rest is supported by runs alone: every run of the top's testbench
 passes with the mutant, and the engine testbench passes on a copy of the engine with the
 gate tied open. It costs idle power alone, which the sign-off power check and the project's

@@ -49,7 +49,7 @@ registers (1,202), the root clock gate and four cells of glue. SLVT is 165 cells
 Choice of B
 -----------
 
-We keep B = 4. The datapath (bank and aligner, bypass, lanes and update) is 21,077 of the
+B stays at 4. The datapath (bank and aligner, bypass, lanes and update) is 21,077 of the
 29,617 cells. B = 6 multiplies it by 1.5, which gives about 40,200 cells, 55% over the
 26,000 of the estimate, while B = 4 is 14% over. The bypass would grow faster than that, as
 each column of the next group then chooses among six sources. B = 3 would give about 24,300
