@@ -215,3 +215,19 @@ port-search-times-engine:
 	@$(call port_search_session,ldpc_engine,$(ENGINE_LAYOUT),)
 port-search-times-top:
 	@$(call port_search_session,ldpc_top,$(TOP_LAYOUT),$(ENGINE_VIEWS)/ldpc_engine_SS.lib $(SRAM_LIB))
+
+# ---- Clock latency at each group of the top's ports ----
+# From the top's whole run's parasitics at SS and FF (doc/integration.rst, section "Clocks").
+PORT_LATENCY_DIR := $(SIGNOFF_OUT)/port_latency
+TOP_SIGNOFF_PARASITICS ?= $(SIGNOFF_OUT)/ldpc_top/parasitics
+port_latency_session = mkdir -p $(PORT_LATENCY_DIR) && env DESIGN=ldpc_top NETLIST=$(TOP_LAYOUT)/final.v \
+  SPEF=$(TOP_SIGNOFF_PARASITICS)/$(2).spef SDC=constraints/ldpc_top.func.sdc CORNER=$(1) \
+  EXTRA_LIBS="$(ENGINE_VIEWS)/ldpc_engine_$(2).lib $(SRAM_LIB)" TABLE=$(PORT_LATENCY_DIR)/$(2).table \
+  sta -no_init -no_splash -threads $(THREADS) -exit scripts/port_latency.tcl > $(PORT_LATENCY_DIR)/$(2).log 2>&1 && \
+  echo "port-latency at $(2) (ps):" && cat $(PORT_LATENCY_DIR)/$(2).table || \
+  { tail -5 $(PORT_LATENCY_DIR)/$(2).log; echo "port-latency: the session at $(2) failed"; exit 1; }
+
+.PHONY: port-latency
+port-latency:
+	@$(call port_latency_session,slow,SS)
+	@$(call port_latency_session,fast,FF)
