@@ -117,41 +117,48 @@ Every port budget counts from the mean clock arrival at the block's registers,
 so the chip must balance its own registers at the block's ports to that
 latency. The table gives the latency at the registers that each group of
 ports reaches, in mode func, midway between the early and late arrival (5%
-derates), as the sign-off command reports it for each register in the top's
-run of commit 2ae0544. The registers of each group were found in a read-only
-timing session on the top's final netlist and parasitics.
+derates), on the layout of commit fb4965c with the parasitics of the top's
+whole run of that layout. ``make port-latency`` writes it
+(``build/signoff/port_latency/SS.table`` and ``FF.table``): for each bus it
+finds the registers that the bus's paths reach or start from, and reads the
+clock arrival at their clock pins. Engines and SRAMs are not counted as
+registers.
 
 ==============================  ========  ========================  ========================
 ports                           clock     SS: least, mean, most     FF: least, mean, most
                                           (ps)                      (ps)
 ==============================  ========  ========================  ========================
-ing_valid, ing_data             clk       737, 750, 766             418, 430, 442
-ing_ready                       clk       738, 753, 766             420, 430, 441
-egr_ready                       clk       742, 754, 767             422, 431, 441
-egr_valid, egr_data, egr_last,  clk       739, 754, 778             421, 431, 449
-egr_status
-rst_n, scan_in[0] to [15]       clk       746, 754, 755             426, 434, 435
-scan_out[0] to [15]             clk       754, 756, 759             434, 435, 437
-s_axi_* inputs, axi_rst_n,      axi_clk   754, 756, 763             396, 397, 403
-scan_in[16]
-s_axi_* outputs, irq,           axi_clk   755, 759, 760             398, 399, 402
-scan_out[16]
-all registers (the budgets'     clk       752                       431
-origin)                         axi_clk   758                       401
+ing_valid                       clk       771, 784, 795             431, 439, 447
+ing_data                        clk       759, 780, 798             426, 440, 451
+ing_ready                       clk       771, 784, 795             431, 439, 447
+egr_ready                       clk       771, 785, 796             432, 440, 447
+egr_valid                       clk       771, 785, 796             432, 440, 447
+egr_data, egr_last, egr_status  clk       764, 781, 793             429, 440, 447
+rst_n                           clk       773                       435
+scan_in[0] to [15]              clk       779, 781, 782             440, 442, 443
+scan_out[0] to [15]             clk       779, 781, 783             440, 442, 442
+s_axi_* inputs, axi_rst_n       axi_clk   859, 861, 865             446, 448, 448
+s_axi_* outputs, irq            axi_clk   860, 861, 862             447, 448, 448
+scan_in[16], scan_out[16]       axi_clk   855 and 854               440 and 440
+all registers (the budgets'     clk       780 (388 to 810)          440 (230 to 453)
+origin)                         axi_clk   856 (852 to 865)          441 (437 to 448)
 ==============================  ========  ========================  ========================
 
 The chip should therefore place the clock edge at its own registers at about
-750 ps after the block's clock ports at SS and 430 ps at FF for clk, and 760
-and 400 ps for axi_clk. ing_valid and egr_ready also reach the channel's
-branch and buffer clock gates, whose clock pins see the clock 120 to 150 ps
-before the registers (573 and 605 ps on average at SS in the session below).
-Those paths are inside the port budgets and met in the sign-off run.
+780 ps after the block's clock ports at SS and 440 ps at FF for clk, and 856
+and 441 ps for axi_clk. The axi_clk tree is balanced against clk at FF, where
+hold binds the paths between the two clocks, so at SS its registers see the
+clock about 76 ps after the clk registers. ing_valid and egr_ready also reach
+the channel's branch and buffer clock gates, which are not registers in the
+table and see the clock earlier. Those paths are inside the port budgets and
+met in the sign-off run.
 
-The session used the layout flow's own extraction, which gives the long
-wires less delay than the sign-off command's. It put the same registers about
-28 ps earlier at SS (723 ps on average at the ingress registers) and 16 ps
-earlier at FF, so a chip timed with the flow's SPEF would see that much less
-latency.
+On the layout of commit 2ae0544 the means at SS were 752 ps for clk and
+758 ps for axi_clk; the axi_clk tree has since been balanced at FF, and the
+core margin of commit fb4965c moved the clk tree. The layout flow's own
+extraction gives the long wires less delay than the sign-off command's, so a
+chip timed with the flow's parasitics sees less latency (about 28 ps less at
+SS on that earlier layout).
 
 
 Resets

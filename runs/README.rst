@@ -173,9 +173,10 @@ Release runs
 ==========  ===========================================  ======================================
 Commit      Result                                       What it decided
 ==========  ===========================================  ======================================
-46311ce     stopped after 2 h 21 min; builds, SLVT and   its order takes over six hours: the
-            floorplan checks passed; the engine's whole  engine's audits slow beside a large
-            run went on alone                            flat-timing session
+46311ce     stopped after 2 h 21 min; builds, SLVT and   its order takes over six hours; the
+            floorplan checks passed; the engine's whole  audits' length comes from the ports'
+            run went on alone                            search costs (an earlier reading
+                                                         blamed the flat session beside them)
 46311ce     the engine's whole run of it: SIGNOFF PASS,  the engine passes on the rebuilt
             27 passed, 13,662 s                          layout; the audit set its length
 ==========  ===========================================  ======================================

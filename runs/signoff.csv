@@ -21,8 +21,8 @@ ldpc_top,bench_idle_from_ns,168
 ldpc_top,bench_idle_to_ns,3695
 ldpc_top,bench_workload_from_ns,1145
 ldpc_top,bench_workload_to_ns,2838
-ldpc_top,cell_area_um2,9763.23
-ldpc_top,core_area_um2,222017
+ldpc_top,cell_area_um2,8974.63
+ldpc_top,core_area_um2,221657
 ldpc_top,die_area_um2,222017
 ldpc_top,excepted_endpoints,0
 ldpc_top,exceptions,2

@@ -158,10 +158,12 @@ Open:
 * The router's own option to leave ends that already meet the hold margin alone cut the
   hold buffers at global route from 3,550 to 319 in a trial; it is not in the flow, since
   whether the padding holds sign-off's hold after detailed routing was not checked.
-* The SRAM under load draws about 4.7 mW by its Liberty, against the 1.5 mW that the
-  specification's power budget assumes. The sign-off command's power figure for the top
-  (553.3 mW in the run of 2ae0544) appears to add 1.5 mW for each SRAM on top of the SRAM's
-  Liberty power; this was read from its instance report and not followed up.
+* The locked limits give each SRAM 1.5 mW of power, which the sign-off command adds to the
+  SRAM's own Liberty power (4.70 mW each under the workload), so the top's power (551.0 mW)
+  and its static IR drop count each SRAM at about 6.2 mW, where the specification counts it
+  at 1.5 mW. The drop is therefore judged with more current than specified, and the power
+  figure holds 96 mW beyond the views' power. The item stands in `signoff/pending` as a
+  limit that misstates the specification.
 * The top's own logic is 28,850 cells synthesized, above the 28,000 ceiling of the original
   plan; the area budget in the specification is replanned at 29,000 and gives the cause (the
   stream buffers' flops and their inverters).
