@@ -23,9 +23,10 @@ FLAT_SDC_PREFIX ?= constraints/ldpc_top
 FLAT_STAMP ?= $(TOP_LAYOUT)/stamps/finish/inputs.sha256
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast
-# A functional session of the flat top holds 28 GB, most of it arrivals, which the timer
-# keeps apart for each launching flop to remove clock reconvergence pessimism (on the engine
-# alone, 20 times the arrivals without it). So sessions run one at a time. A shift session
+# A functional session of the flat top holds 28 to 30 GB after its full timing update, most
+# of it arrivals, which the timer keeps apart for each launching flop to remove clock
+# reconvergence pessimism (on the engine alone, 20 times the arrivals without it), and 36.5
+# GB during its search through the engines' far-side loads. So sessions run one at a time. A shift session
 # holds 6.5 GB, since scan_en cuts the datapath off.
 FLAT_JOBS ?= 1
 FLAT_SECONDS ?= 7200

@@ -42,10 +42,10 @@ early:
 #
 # Memory binds the plan more than cores do. Measured peaks: a whole run about 24 GB while it
 # builds its simulation benches (its first half hour; the top's up to 40 GB of the machine),
-# the top's whole run 13 to 21 GB after that, a functional flat-timing session 28 to 30 GB,
+# the top's whole run 13 to 21 GB after that, a functional flat-timing session 36.5 GB,
 # a shift session 6.5 GB, a simulator check 11 to 15 GB. So no large part runs beside either
 # whole run's benches: the functional flat sessions start once the engine's benches have
-# ended and run beside its timing audit (two cores and little memory), the top's whole run
+# ended and run beside its timing audit (two cores and about 8 GB), the top's whole run
 # starts after both, and the shift sessions and the simulator checks wait for the top's
 # benches to end.
 #
@@ -58,13 +58,13 @@ early:
 # so it cannot start earlier. Expected times, from the runs so far:
 #
 #   0:00  engine build (4 min)
-#   0:04  engine whole run (3 h 30 min to 3 h 50 min), top build (27 min), the light checks
-#   0:40  functional flat sessions (two of 80 to 95 min at 8 threads)
-#   3:55  top whole run (about 3 h)
+#   0:04  engine whole run (3 h 35 min to 3 h 50 min), top build (27 min), the light checks
+#   0:40  functional flat sessions (two of about 40 min at 8 threads)
+#   3:55  top whole run (2 h 26 min in its run on the layout of fb4965c, up to 3 h before)
 #   4:25  shift sessions and simulator checks, beside the top's run
-#   7:00  ir-sum and the summary
+#   6:20  ir-sum and the summary
 #
-# That is about seven hours, one more than the six that a release run may take.
+# That is about six and a half hours, over the six that a release run may take.
 
 # Each part writes its output to PARTS/NAME.log and its result line to PARTS/NAME.result
 # (status, start and end in seconds). A part goes ahead when another fails, except that a

@@ -174,11 +174,12 @@ foreach {check delay} {setup max hold min} {
 # The top's own layout runs time these on the blocks' Liberty views, which only approximate them.
 # Every path through a boundary pin passes a leaf pin on its far side, the block's own loads
 # of an input and the parent's loads of an output, and every path through such a load crossed
-# the boundary. The worst path through the boundary therefore passes the far-side load of
-# least slack. The timer's slack of each load finds the candidates, and the worst path
-# through any of the worst few gives the figure. Clock pins are left out: clock paths are
-# judged at the flops.
-# A search of paths through all boundary pins at once ran past 25 minutes and 36 GB here.
+# the boundary. The worst path through the boundary is therefore the worst path through any
+# far-side load, and one search through all of them finds it. Clock pins are left out: clock
+# paths are judged at the flops.
+# Ranking the loads by their own slack first, as this script once did, cost a required time at
+# every far-side load: 36 minutes for setup in mode func at the top, against about 7 for the
+# one search, which raises the session's peak memory from about 29 to 36.5 GB.
 proc boundary_loads {instances} {
   set loads {}
   foreach instance $instances {
@@ -226,26 +227,12 @@ if {[llength $instances] > 0} {
   if {[llength $boundary] == 0 || [llength $loads] == 0} {
     fault "no boundary pins or no loads beyond them found"
   }
-  foreach {check delay property} {setup max slack_max hold min slack_min} {
-    step "$check: far-side loads by slack"
-    set ranked {}
-    foreach load $loads {
-      set slack [get_property $load $property]
-      if {[string is double -strict $slack]} {
-        lappend ranked [list $slack $load]
-      }
-    }
-    set candidates {}
-    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 9] {
-      lappend candidates [lindex $candidate 1]
-    }
-    # One search through the ten loads together, since a search with -through propagates
-    # arrivals over the whole design again (over two minutes a search in mode func).
+  foreach {check delay} {setup max hold min} {
     # A list given to one -through takes paths through any of its pins.
-    step "$check: search through the [llength $candidates] loads of least slack"
+    step "$check: one search through the [llength $loads] far-side loads"
     set worst_path ""
-    if {[llength $candidates] > 0} {
-      foreach path [find_timing_paths -path_delay $delay -through $candidates -sort_by_slack -group_path_count 1] {
+    if {[llength $loads] > 0} {
+      foreach path [find_timing_paths -path_delay $delay -through $loads -sort_by_slack -group_path_count 1] {
         if {$worst_path eq "" || [$path slack] < [$worst_path slack]} {
           set worst_path $path
         }
