@@ -90,6 +90,9 @@ top          8e095fb  the same         FAIL: ir, levels,    +0.0117     +0.0025 
                                        record                                                  figures are recorded
 top          3bcd703  the same         PASS (levels alone)  \-          \-         9,763.2     the pending list is empty
 top          2ae0544  ECO of 2ae0544   PASS, 29 checks      +0.0117     +0.0025    9,763.2     the top is signed off
+top          014b693  fb4965c          FAIL: record (29     +0.0233     +0.0081    8,974.6     every check of the layout passes at
+                                       passed, --release)                                      the release bars; its cell area
+                                                                                               recorded anew
 ===========  =======  ===============  ===================  ==========  =========  ==========  ======================================
 
 (5) Before version 1.6d. The commit was not recorded, and the first of these two ran

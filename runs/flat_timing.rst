@@ -265,10 +265,56 @@ registers and the SRAMs' write ports. The flat session took 2,005 s and 29.9 GB.
 either corner differs by more than 0.7 ps, so nothing called for an explanation beyond the
 reconvergence credit.
 
+The layout of commit fb4965c
+----------------------------
+
+Flat timing ran on the top's layout of commit fb4965c (the core margin) with the engine of
+commit 6816e37, each session on its own corner's Liberty, beside the top's whole run
+(runs/signoff_whole.rst, "Seventh whole run"). Two versions of the boundary search ran:
+the ranked one, which took each far-side load's own slack and searched through the ten of
+least slack, and the one search through all far-side loads that replaced it (below).
+
+===========  ===========  ========  =======  ==========  ==========  =======  =======
+session      search       setup ns  hold ns  crossing    crossing    time s   peak GB
+                                             setup ns    hold ns
+===========  ===========  ========  =======  ==========  ==========  =======  =======
+func, SS     one search   +0.022    +0.026   +0.022      +0.031      2,395    36.5
+func, FF     ranked       +0.275    +0.003   +0.573      +0.010      4,823    30.0
+shift, SS    ranked       +8.138    +0.038   +8.919      +0.111      666      6.8
+shift, SS    one search   +8.138    +0.038   +8.919      +0.111      709      6.8
+shift, FF     ranked       +8.409    +0.014   +9.427      +0.054      579      6.8
+shift, FF     one search   +8.409    +0.014   +9.427      +0.054      575      6.8
+===========  ===========  ========  =======  ==========  ==========  =======  =======
+
+No session has a failing endpoint. The worst setup path at SS is itself a crossing: from
+``g_channel[5].u_egress.in_ready`` into engine 5's address clock gate, so the one search
+found the path that the whole design's worst slack names. The worst hold at FF (+3 ps) runs
+from the port ``ing_data[1202]`` to a spare register of channel 9's ingress buffer, outside
+the engines. The ranked functional session at SS did not end: the script file was edited
+while the session ran, and at its boundary step the session read the changed file and
+stopped with a Tcl error (``wrong # args``). It was run again with the one search, and no
+ranked figure at func, SS exists for this layout.
+
+Where a functional session spends its time and memory
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the step lines of the sessions' logs: reading the netlists, the SDC and the parasitics
+takes about 5 minutes and 7.4 GB, the annotation check 2.5 minutes, and the full timing
+update (the report of the worst paths and the worst slacks) 19 to 32 minutes, in which the
+session grows from 9.2 to 28 to 30 GB. That growth is the arrivals: with clock reconvergence
+removal, the timer keeps each data arrival apart for every launching flop's clock path
+(133,784 clock states, 304,300 tags and 487 million arrivals at the end of the session at
+SS), which is what the check needs and was left as it is. The ranked boundary search then asked for the slack of
+each of the 14,096 far-side loads, which needs a required time at each one and took 36
+minutes for setup alone at FF; one search through all the loads at once took 6.7 minutes for
+setup and 6.8 for hold at SS and raised the peak from 28.2 to 36.5 GB. The two give the same
+path by construction, since every path through a boundary pin passes a far-side load and the
+search returns the worst path through any of them, and they gave the same figures and paths
+where both ran on one layout (the shift sessions above). A functional session so takes
+about 40 minutes in place of 80 to 95.
+
 What follows
 ------------
 
-- The top's layout of commit 118501f (delay cells for hold repair alone) needs its whole
-  sign-off run and flat timing of all four sessions, which only the release run
-  (``make signoff``) has to give.
-- Flat timing has not run on any layout with the derated views beyond the comparison above.
+- Flat timing of all four sessions with the one search, on the layout that a release run
+  builds, which only ``make signoff`` gives.

@@ -246,3 +246,43 @@ out-of-memory killer ended that session at 47.5 GB in use; from 20 to 42 minutes
 shift sessions of flat timing (6.5 GB, 4 threads) ran beside it, and from 93 minutes to its
 end the functional session at the slow corner (27 GB, 8 threads). The run held up to about
 24 GB in its first half hour and 13 to 18 GB after it.
+
+Seventh whole run: the layout with the core margin, at the release bars
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's layout of commit fb4965c (rows one row short of the south and north edges, the
+strong driver on long crossing nets; ldpc_top_route.rst) was run whole on commit 014b693,
+which changes nothing that the run reads, with ``--release`` on 6 cores (8,760 s, 2 h 26
+min). The engine is the one signed off in its run of commit 3bcd703. The run ended::
+
+  PASS  mutants      2 of 2 items passed, 1134 s
+          note: survivor 20 (all): rtl/engine/ldpc_engine.sv:95: g_channel[3].u_engine.u_root_gate.enable stuck at 1
+  PASS  power        4 of 4 items passed, 3073 s
+  PASS  slack        36 of 36 items passed, 3341 s
+  PASS  drc          3 of 3 items passed, 6941 s
+  PASS  sdc          21 of 21 items passed, 7217 s
+  PASS  ir           2 of 2 items passed, 8135 s
+  PASS  routing      6 of 6 items passed, 8760 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  FAIL  record       18 of 19 items passed, 0 s
+          fail cell_area_um2: 8974.6, recorded as 9763.2 (within 195)
+  figures: ... cell_area_um2=8974.6 wire_length_um=1.4193e+06 power_mw=550.99 period_ns=1.176 setup_slack_ns=0.023251 hold_slack_ns=0.008137 ...
+  SIGNOFF FAIL ldpc_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+Every check of the layout passed at the release bars; the one miss is the figure record,
+which still held the cell area of the layout of commit 2ae0544 (9,763.2 um2, before the
+hold-buffer work). A run of the placement check alone with ``--record`` (its own output
+folder, 3 minutes) then renewed the top's cell area (8,974.6 um2) and core area (221,657
+um2) in runs/signoff.csv; the other recorded figures lie within their bars of this run's.
+So the top is not signed off by this run, and the next whole run of this layout should pass
+its record check.
+
+Its other figures: static drop 1.00% on VSS (7.00 mV), 67,375 placed cells, 76.2%
+utilization, mutants 96.7% caught and every control mutant, clock latency (mean arrival at
+the top's registers) 0.781 ns for clk and 0.856 ns for axi_clk at SS, 0.440 and 0.441 ns at
+FF, clock skew 57 ps, port skew 22 ps. The timing audit of mode func ran from 56 to 90
+minutes into the run and that of mode shift from 90 to 120; the drc deck ended at 116
+minutes and the router's checker, which checks again in smaller tiles where a tile's edges
+show markers, at 146. Beside it ran the functional flat-timing sessions (28 to 30 GB) from
+its 19th minute on; the machine held up to 44 GB.
