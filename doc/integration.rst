@@ -261,27 +261,34 @@ The block has one supply domain and no power switches. Full load is all 16
 engines decoding and idle all engines waiting with both clocks running, with
 the activity of the testbench's +test=workload and +test=idle runs. The own
 check ``make idle-power`` gives, on the final netlists and parasitics of both
-levels (the top's layout before the ECO of commit 2ae0544):
+levels (the top's layout of commit fb4965c). The specification's figure is the
+standard cells' (engines and the top's cells): 10.90 mW idle against 150.59 mW
+under load, 7.24%, within the 15% limit.
 
 ===============  ===============  ===========  ==================
 part             full load (mW)   idle (mW)    idle, of full load
 ===============  ===============  ===========  ==================
 engines (16)     137.29           0.48         0.35%
-top's cells      14.39            12.48        86.8%
+top's cells      13.30            10.42        78.4%
+standard cells   150.59           10.90        7.24%
 SRAMs (64)       301.02           8.25         2.74%
-whole block      452.70           21.21        4.69%
+whole block      451.61           19.15        4.24%
 ===============  ===============  ===========  ==================
 
-The top's own cells draw nearly as much idle as under load, since the clk tree
+The top's own cells draw most of their load power idle too, since the clk tree
 above the branch gates, the hold buffers and leakage keep running. The SRAMs'
 figures are those of their Liberty view, about 4.7 mW each under load against
-the 1.5 mW that the specification's power budget assumes.
+the 1.5 mW that the specification's power budget assumes; the whole block's
+ratio with them is for information only.
 
-The sign-off command's figure for the whole block is 553.33 mW at TT, in the
-top's run of commit 2ae0544. Its instance report gives the SRAMs 300.6 mW and
-the top's cells 19.9 mW. Of the rest, 16 x 8.556 mW are the engines at the
-figure of the engine's own run, and 96.0 mW equal 64 times the 1.5 mW that the
-sign-off configuration gives each SRAM on top of its Liberty.
+The sign-off command's figure for the whole block is 550.99 mW at TT, in the
+top's whole run on the layout of commit fb4965c. Its instance report gives the
+SRAMs 300.7 mW and the top's cells 17.4 mW. Of the rest, 16 x 8.556 mW are the
+engines at the figure of the engine's own run, and 96.0 mW equal 64 times the
+1.5 mW that the locked limits give each SRAM, which the sign-off command adds
+to the SRAM's Liberty power. The specification counts each SRAM at 1.5 mW in
+all, so that figure and the static drop below are judged with more SRAM current
+than specified; the item stands in the sign-off pending list.
 
 Static IR drop
 --------------
@@ -292,19 +299,18 @@ rail as 1% inside an engine and 2% at the top.
 =============  =======  =====================  =====================  ==========================
 level          share    VDD                    VSS                    run
 =============  =======  =====================  =====================  ==========================
-engine         1%       0.17% (1.19 mV)        0.23% (1.64 mV)        engine, commit 3bcd703
-top            2%       0.93% (6.49 mV)        1.00% (7.00 mV)        top, commit 2ae0544
-both           3%       1.10%                  1.23%                  ``make ir-sum``, commit
-                                                                      8e095fb
+engine         1%       0.17% (1.19 mV)        0.24% (1.64 mV)        engine, commit 3bcd703
+top            2%       0.93% (6.51 mV)        1.00% (7.00 mV)        top, layout of fb4965c
+both           3%       1.10% (7.70 mV)        1.24% (8.65 mV)        ``make ir-sum`` on those
+                                                                      two runs
 =============  =======  =====================  =====================  ==========================
 
-The sum is from the top's fifth run (commit 8e095fb) and the engine's run of
-commit c7beba1, whose figures equal those above. Both levels' analyses are
-static, at a supply of 0.70 V and the power of the sign-off command's power
-check (8.56 mW for an engine, 553 mW for the block). Each takes its supplies
-as ideal: the engine along its 23 M6 pin shapes a rail, the top along its 62
-M9 straps a rail. The drop from the package bumps to the M9 straps, and any
-dynamic drop, are the chip's to analyse.
+Both levels' analyses are static, at a supply of 0.70 V and the power of the
+sign-off command's power check (8.56 mW for an engine, 551 mW for the block,
+which counts each SRAM at its Liberty power and 1.5 mW more; see Power). Each
+takes its supplies as ideal: the engine along its 23 M6 pin shapes a rail, the
+top along its 62 M9 straps a rail. The drop from the package bumps to the M9
+straps, and any dynamic drop, are the chip's to analyse.
 
 
 Bypass loop

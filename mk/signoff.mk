@@ -45,7 +45,7 @@ early:
 # the top's whole run 13 to 21 GB after that, a functional flat-timing session 36.5 GB,
 # a shift session 6.5 GB, a simulator check 11 to 15 GB. So no large part runs beside either
 # whole run's benches: the functional flat sessions start once the engine's benches have
-# ended and run beside its timing audit (two cores and about 8 GB), the top's whole run
+# ended and run beside its timing audit (two cores and a few GB), the top's whole run
 # starts after both, and the shift sessions and the simulator checks wait for the top's
 # benches to end.
 #

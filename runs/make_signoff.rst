@@ -163,7 +163,16 @@ memory copies (23.3 and 22.7 s); scripts/contention_trial.sh repeats that trial,
 while the machine was otherwise idle. The
 top's whole run reads the engine's report, which the engine's run writes only at its end,
 for its power check (about an hour into the top's run) and its levels check (at its end).
-So the release run is the engine's whole run (3 h 30 min to 3 h 50 min) followed by the
-top's (about 3 hours): about seven hours, with the builds and every own check fitting beside
-them (mk/signoff.mk gives the order). That is over the six hours that a release run may
-take, and the RTL, whose load path sets the engine's audit, is frozen.
+So the release run is the engine's whole run (3 h 35 min to 3 h 50 min) followed by the
+top's (2 h 26 min in its run on the layout of commit fb4965c, up to 3 hours in earlier
+runs): about six and a half hours, with the builds and every own check fitting beside them
+(mk/signoff.mk gives the order). That is over the six hours that a release run may take,
+and the RTL, whose load path sets the engine's audit, is frozen. This is the second attempt
+at that target; the first was the order of the first release run above.
+
+The plan in mk/signoff.mk now also keeps the shift sessions and the simulator checks off the
+top's benches (up to 40 GB of the machine in the top's first half hour), and the functional
+flat sessions take about 40 minutes each with the one boundary search (flat_timing.rst,
+"Where a functional session spends its time and memory"), at a peak of 36.5 GB beside the
+engine's audits (a timing session of the engine with its port searches held 1.4 GB; the
+audits' own memory was not measured).

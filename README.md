@@ -19,41 +19,33 @@ registers in [doc/interface.rst](doc/interface.rst), chip integration in
 
 ## Status
 
-The design is **not yet signed off by one run**. Separate runs passed: the engine's whole
-sign-off run on its current layout and GDS (SIGNOFF PASS, commit 3bcd703) and the top's whole
-run on its layout of commit 2ae0544 (SIGNOFF PASS, 29 checks), which has since been
-replaced. No single `make signoff` from a clean checkout has yet given SIGNOFF PASS at both
-levels with every own check; until one does, the design counts as signed off by separate
-runs only.
+The design is **not yet signed off by one run**. No single `make signoff` from a clean
+checkout has yet given SIGNOFF PASS at both levels with every own check, and with the
+sign-off command's timing audits it takes about six and a half hours, more than the six
+that the plan allows (see Open). Figures below name their runs; those of the current top
+layout (commit fb4965c, the core margin) come from runs between commits 014b693 and
+3ee9e0f, whose changes touch nothing that those runs read but the boundary search of flat
+timing (commit f0d1279).
 
-The first `make signoff` ran from a clean clone of commit 46311ce and was stopped after
-2 hours 21 minutes, with the engine's whole run in its timing audit, because it could no
-longer end within six hours, the most that the plan allows ([runs/make_signoff.rst](runs/make_signoff.rst)). Both levels
-were rebuilt from RTL (engine in 4 minutes, top in 27, with the flow's figures of the
-earlier builds), and the SLVT and floorplan checks passed on them. Its engine whole run went
-on alone and gave SIGNOFF PASS (27 checks, 3 h 48 min; the lock check passed in a run of its
-own on the same clone). Most of that time is the sign-off command's timing audit, which
-searches the paths of every port in turn, twice, on one thread a mode; at the engine the 128
-`ing_data` ports take about 27 s a search against about 1 s for the others (`make
-port-search-times`).
-
-Since commit fb4965c the top's rows stop one row short of its south and north edges, so
-that no shape of its GDS reaches past the outline, and the ECO gives the strong driver to
-the long stream nets over the engines. The top was laid out again from its floorplan with
-that change: the flow's final figures are setup +21 ps and hold +10 ps, 67,375 cells and
-13,807 hold buffers, and the sign-off command's timing checks alone (corners, parasitics,
-slack, electrical; no sign-off) pass, with setup +23.3 ps, hold +8.1 ps and the worst slew
-308 ps against 320 ([runs/ldpc_top_route.rst](runs/ldpc_top_route.rst)). Its whole run, flat
-timing, reset from X, scan shift, idle power and the clock gates' check come with the
-release run. On the layout of commit f879202 the top's slack on the views agrees with flat
-timing within 0.7 ps at the ten worst engine pins of each check
-([runs/flat_timing.rst](runs/flat_timing.rst)).
-
-`make signoff` is the release run, in three lanes against the machine's cores and memory,
-and ends with a summary of the commit, both verdicts, every own check, each part's time and
-the figures of the table below (`build/signoff/summary.txt`); `SIGNOFF_BARS=--release`
-gives both whole runs the release bars. It has not yet run end to end, and with its present
-order it takes longer than six hours (see Open).
+* **Engine**: SIGNOFF PASS in its whole run of commit 3bcd703 on its current layout and GDS,
+  and again on the layout that a clean clone of commit 46311ce rebuilt from RTL (27 checks,
+  3 h 48 min) ([runs/signoff_whole.rst](runs/signoff_whole.rst),
+  [runs/make_signoff.rst](runs/make_signoff.rst)).
+* **Top** on the layout of fb4965c: its whole run at the release bars (`--release`,
+  2 h 26 min) passed all 29 checks of the layout, levels and the outline goals among them,
+  and failed only the figure record, which still held the cell area of the layout before
+  the hold-buffer work (9,763.2 um2 against 8,974.6). A run of the placement check with
+  `--record` has renewed that figure in `runs/signoff.csv`, but no whole run has passed on
+  this layout since, so the top is not signed off on it. Its last SIGNOFF PASS is that of
+  the layout of commit 2ae0544, since replaced.
+* **Own checks** on the layout of fb4965c, each passed: flat timing of both levels in all
+  four sessions (the functional one at SS with the one boundary search that replaced the
+  ranked one), reset from X on RTL, synthesized and final netlists, scan shift of both final
+  netlists, the SLVT share, the floorplan check, the IR drop summed per rail,
+  idle power (7.24% of full load in standard cells) and the clock gates' check (`make
+  bench-gates`, every run).
+* `make handoff` turned the top's run down, as it must, since its verdict is FAIL; no
+  hand-off set has been built from this layout.
 
 **RTL freeze** is declared at commit `796b0c7`, the last commit that changed `rtl/`. From
 here an RTL change needs a reason from a report, a review or a failing test, recorded in
@@ -65,9 +57,9 @@ were measured on.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | engine: setup +0.056 ns, hold +0.011 ns (whole run, 3bcd703); top: setup +0.0233 ns, hold +0.0081 ns, electrical passes (timing checks only, layout of fb4965c) | [runs/signoff_whole.rst](runs/signoff_whole.rst), [runs/ldpc_top_route.rst](runs/ldpc_top_route.rst) |
+| Core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C | engine: setup +0.056 ns, hold +0.011 ns (whole run, 3bcd703); top: setup +0.0233 ns, hold +0.0081 ns, worst slew 308 ps of 320 (whole run at the release bars, layout of fb4965c) | [runs/signoff_whole.rst](runs/signoff_whole.rst) |
 | AXI4-Lite clock | 425 MHz | axi_clk setup +0.304 ns at SS, hold +0.009 ns at FF, in the top's whole run of 2ae0544 | [runs/signoff_whole.rst](runs/signoff_whole.rst) |
-| Flat timing | both levels with their parasitics, both modes, both corners | on the layout of 2ae0544: func at SS setup +0.012 ns, hold +0.019 ns; func at FF setup +0.262 ns, hold +0.009 ns; shift at SS +8.123 / +0.029 ns; shift at FF +8.406 / +0.011 ns. On the layout of f879202 only the engine pins' comparison ran: views and flat within 0.7 ps | `make flat-timing`, `make boundary-compare`, [runs/flat_timing.rst](runs/flat_timing.rst) |
+| Flat timing | both levels with their parasitics, both modes, both corners | on the layout of fb4965c: func at SS setup +0.022 ns, hold +0.026 ns; func at FF setup +0.275 ns, hold +0.003 ns; shift at SS +8.138 / +0.038 ns; shift at FF +8.409 / +0.014 ns; worst paths across the engine pins +0.022 ns (setup, SS) and +0.010 ns (hold, FF). On the layout of f879202 the top's slack on the views agreed with flat timing within 0.7 ps at the ten worst engine pins | `make flat-timing`, `make boundary-compare`, [runs/flat_timing.rst](runs/flat_timing.rst) |
 | Placed timing | setup slack at SS after placement of at least -0.059 ns (5% of the period) | engine +0.112 ns; top +0.089 ns | [runs/ldpc_engine_place.rst](runs/ldpc_engine_place.rst), [runs/ldpc_top_route.rst](runs/ldpc_top_route.rst) |
 | Throughput | at most 288 cycles per three-iteration frame | 288 (`FIGURE frame_cycles`) | testbench `+test=workload` |
 | Results | bit-exact to the reference model | every run passes | bench check of the whole runs |
@@ -77,12 +69,12 @@ were measured on.
 | Outline | about 2:1; engine at most 8,900 um2, top at most 223,000 um2 (goals) | engine 72.144 x 122.040 um (8,804 um2); top 667.44 x 332.64 um (222,017 um2, 2.01:1), its rows 0.27 um inside the south and north edges | [runs/ldpc_top_route.rst](runs/ldpc_top_route.rst), the goals check of the whole runs |
 | SLVT share | at most 35% at each level | engine 0.4% (135 of 34,223); top 5.6% (3,788 of 67,375, layout of fb4965c) | `make slvt` |
 | Engine utilization | 52% | 50.2% placed, 53.8% routed | [runs/ldpc_engine_route.rst](runs/ldpc_engine_route.rst) |
-| Channels between engines | at most 12 um | 11.664 um | `make floorplan-check` (layout of f879202) |
+| Channels between engines | at most 12 um | 11.664 um | `make floorplan-check` (layout of fb4965c) |
 | Routing layers | engine M1 to M6, top M1 to M7, M8 and M9 power | engine to M6 and top to M7, both with no router violation (layout of fb4965c) | [runs/ldpc_top_route.rst](runs/ldpc_top_route.rst) |
-| Static IR drop | 3% per rail (engine 1%, top 2%) | top 0.93% on VDD and 1.00% on VSS (whole run, 2ae0544); engine 0.17% and 0.24% | ir check of the whole runs, `make ir-sum` |
-| Idle power | standard-cell power at idle at most 15% of full load | 8.67% (13.14 mW idle, 151.55 mW full load: the engines and the top's own cells); with the 64 SRAMs 4.73% (21.39 of 452.56 mW), for information only (layout of 72ac1ce) | `make idle-power` |
-| Scan | every flop in a chain, no bit lost | engine 1 chain, top 17 chains of 66,821 flops with the engines, flushed without error (layout of 118501f) | `make scan-shift` on the final netlists |
-| Reset | no control output unknown after reset | passes on RTL, synthesized and final netlists of both levels (layout of 118501f) | `make reset-x` |
+| Static IR drop | 3% per rail (engine 1%, top 2%) | top 0.93% on VDD and 1.00% on VSS (whole run, layout of fb4965c); engine 0.17% and 0.24%; summed 1.10% and 1.24% | ir check of the whole runs, `make ir-sum` |
+| Idle power | standard-cell power at idle at most 15% of full load | 7.24% (10.90 mW idle, 150.59 mW full load: the engines and the top's own cells); with the 64 SRAMs 4.24% (19.15 of 451.61 mW), for information only (layout of fb4965c) | `make idle-power` |
+| Scan | every flop in a chain, no bit lost | engine 1 chain, top 17 chains of 66,821 flops with the engines, flushed without error (layout of fb4965c) | `make scan-shift` on the final netlists |
+| Reset | no control output unknown after reset | passes on RTL, synthesized and final netlists of both levels (layout of fb4965c) | `make reset-x` |
 | Clock uncertainty, port budgets | 35 ps setup, 8 ps hold; ingress 530 ps, egress 590 ps, AXI4-Lite 1,290 ps | in the SDC; sdc, constrained and clocks checks pass at both levels | whole sign-off runs |
 
 Figures that rest on the SRAM's timing view are estimates, because the platform gives that
@@ -124,29 +116,34 @@ Closed:
 * The release run's plan and summary (`make signoff`), and the hand-off set with its
   read-back (`make handoff`, `make handoff-check`, `make handoff-check-fails`).
 * CI in three lanes side by side (see Building for its time).
+* The time of one path search from or to each port (`make port-search-times`), which shows
+  where the sign-off command's timing audit spends its time, and the clock latency at each
+  group of the top's ports for chip integration (`make port-latency`).
 
 Open:
 
-* No single `make signoff` has ended. The first, on commit 46311ce, was stopped in its
-  third hour. The current top layout (commit fb4965c) has passed only the sign-off command's
-  timing checks; its whole run, flat timing in all four sessions, reset from X, scan shift,
-  idle power and the clock gates' check have not run on it.
-* `make signoff` does not fit within six hours; it takes about seven. The chain is the
-  engine's whole run (3 1/2 to 3 3/4 hours) and then the top's (about 3 hours). The top's
-  power check (about an hour into its run) and its levels check (at its end) read the
-  engine's report, which is written when the engine's run ends, so no order of the parts
-  shortens that chain. The engine's run spends most of its time in the sign-off command's
-  timing audit, a search of each port's paths, twice, on one thread a mode, in which the 128
-  `ing_data` ports take about 27 s a search against about 1 s for the others, because each
-  reaches the lanes, the bypass loop and the syndrome bank; the RTL is frozen. At the top
-  the port searches come to under an hour of its three. The own checks fit beside the two
-  runs. An earlier reading, that the audit ran ten times slower beside a flat-timing
-  session, was wrong: the ports differ in cost, not the audit's speed
-  ([runs/make_signoff.rst](runs/make_signoff.rst)). This is the second attempt at the
-  target of six hours that misses it.
-* `make handoff-check` has not run on the current top layout. On the layout of 46311ce it
-  failed on the top's GDS, which reached 23 nm past the outline at the south and north
-  edges; the GDS read-back on the layout of fb4965c lies within the outline.
+* No single `make signoff` has ended, so the design is not signed off by one run. The first,
+  on commit 46311ce, was stopped in its third hour. On the current top layout (commit
+  fb4965c) every check and own check has run separately and passed, except the figure
+  record of its whole run, which still held the old cell area and has since been renewed
+  (see Status); the engine's release run (`--release`, without its own testbench) has not
+  run.
+* `make signoff` does not fit within six hours; it takes about six and a half. The chain
+  is the engine's whole run (3 h 35 min to 3 h 50 min) and then the top's (2 h 26 min on
+  the layout of fb4965c, up to 3 hours before). The top's power check (about an hour into
+  its run) and its levels check (at its end) read the engine's report, which is written
+  when the engine's run ends, so no order of the parts shortens that chain. The engine's
+  run spends most of its time in the sign-off command's timing audit, a search of each
+  port's paths, twice, on one thread a mode, in which the 128 `ing_data` ports take about
+  27 s a search against about 1 s for the others, because each reaches the lanes, the
+  bypass loop and the syndrome bank; the RTL is frozen. At the top the port searches come
+  to under an hour. The own checks fit beside the two runs, and a functional flat-timing
+  session now takes about 40 minutes in place of 80 to 95. An earlier reading, that the
+  audit ran ten times slower beside a flat-timing session, was wrong: the ports differ in
+  cost, not the audit's speed ([runs/make_signoff.rst](runs/make_signoff.rst)). This is the
+  second attempt at the target of six hours that misses it.
+* The hand-off set has not been built from the current layouts: `make handoff` takes only
+  layouts whose sign-off runs passed, and turned the top's run of fb4965c down.
 * Mutant 20 of the top's draw (engine 3's root clock gate held open) still survives the
   sign-off command's mutants check, which runs the bench without the gate check on a
   flattened copy of the RTL. Mutant 97 of the engine's draw changes no output from any state
@@ -186,7 +183,9 @@ and the proof of mutant 97 with its bad inputs. Every part writes its log under 
 the parts that passed and failed. A clean-clone dry run of commit a1c44b7, alone on this
 machine (15 cores, 47 GB) with an empty HOME, passed all 14 parts in 16 minutes 20 seconds,
 with no process above 14.0 GB; the longest lane was the engine's coverage (263 s) and the
-top's function run (709 s).
+top's function run (709 s). A clean-clone dry run of commit 3ee9e0f passed all 14 parts in
+18 minutes 5 seconds, with the idle-power and clock-gate checks (4 threads) running beside it
+throughout.
 
 Other targets:
 
