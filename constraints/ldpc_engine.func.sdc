@@ -7,6 +7,9 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # Mode
 # Scan shift is off in functional mode.
+# scan_en is held constant in both modes (0 here, 1 in scan shift), so no path from it is
+# timed in either mode and its input delay below times nothing. The block's sign-off leaves
+# scan_en untimed; the integration notes (Scan) give the settling time that it needs.
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads
@@ -39,7 +42,7 @@ set_timing_derate -late 1.05 -net_delay
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-# Stream ports, configuration, status, reset and scan
+# Stream ports, configuration, status, reset and scan (scan_en is held constant; see Mode)
 set register_in [get_ports {rst_n scan_en scan_in ing_valid ing_data* egr_ready cfg_*}]
 set register_out [get_ports {scan_out ing_ready egr_valid egr_data* egr_last egr_status* sts_*}]
 set_input_delay {*}$core -max 150 $register_in

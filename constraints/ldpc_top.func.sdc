@@ -10,6 +10,9 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # Mode
 # Scan shift is off in functional mode.
+# scan_en is held constant in both modes (0 here, 1 in scan shift), so no path from it is
+# timed in either mode and its input delay below times nothing. The block's sign-off leaves
+# scan_en untimed; the integration notes (Scan) give the settling time that it needs.
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads
@@ -51,7 +54,8 @@ set_output_delay {*}$core -max 590 $egress_out
 set_output_delay {*}$core -min 0 $egress_out
 
 # clk: reset, scan enable, scan chains 0 to 15
-# These enter at the west edge into a first register there, so they take the ingress budget.
+# rst_n and the chains enter at the west edge into a first register there, so they take the
+# ingress budget; scan_en is given it too, but is held constant (see Mode).
 set core_in [get_ports {rst_n scan_en}]
 set core_out {}
 for {set chain 0} {$chain < 16} {incr chain} {

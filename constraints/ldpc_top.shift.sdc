@@ -9,6 +9,9 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # Mode
 # Scan shift: every scan flop takes its scan input and every clock gate is open.
+# scan_en is held constant in both modes (1 here, 0 in functional mode), so no path from it is
+# timed in either mode and its input delay below times nothing. The block's sign-off leaves
+# scan_en untimed; the integration notes (Scan) give the settling time that it needs.
 set_case_analysis 1 [get_ports scan_en]
 
 # Drivers and loads
@@ -50,7 +53,8 @@ set_output_delay {*}$core -max 590 $egress_out
 set_output_delay {*}$core -min 0 $egress_out
 
 # clk: reset, scan enable, scan chains 0 to 15
-# The functional budgets are kept in shift, where they are easy to meet.
+# The functional budgets are kept in shift, where they are easy to meet; scan_en is held
+# constant (see Mode).
 set core_in [get_ports {rst_n scan_en}]
 set core_out {}
 for {set chain 0} {$chain < 16} {incr chain} {
