@@ -7,6 +7,7 @@ module ldpc_axi_slave (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        early_rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
 
   input  logic        s_axi_awvalid,
@@ -80,17 +81,25 @@ module ldpc_axi_slave (
     end
   end
 
-  // The handshake registers clear one cycle before the rest, so that no
-  // transfer is offered at the first edge where the slave is in reset.
+  // The readies clear one cycle before the rest, so that no transfer is
+  // offered at the first edge where the slave is in reset. The response valid
+  // clears at the first edge that samples the reset port low, since the AXI
+  // protocol wants it low during reset.
   always_ff @(posedge clk) begin
     if (!rst_n || !early_rst_n) begin
-      s_axi_bvalid  <= 1'b0;
       s_axi_awready <= 1'b0;
       s_axi_wready  <= 1'b0;
     end else begin
-      s_axi_bvalid  <= bvalid_next;
       s_axi_awready <= ~aw_held_next & ~bvalid_next;
       s_axi_wready  <= ~w_held_next & ~bvalid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !early_rst_n || !port_rst_n) begin
+      s_axi_bvalid <= 1'b0;
+    end else begin
+      s_axi_bvalid <= bvalid_next;
     end
   end
 
@@ -112,11 +121,17 @@ module ldpc_axi_slave (
 
   always_ff @(posedge clk) begin
     if (!rst_n || !early_rst_n) begin
-      s_axi_rvalid  <= 1'b0;
       s_axi_arready <= 1'b0;
     end else begin
-      s_axi_rvalid  <= rvalid_next;
       s_axi_arready <= ~ar_held_next & ~rvalid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !early_rst_n || !port_rst_n) begin
+      s_axi_rvalid <= 1'b0;
+    end else begin
+      s_axi_rvalid <= rvalid_next;
     end
   end
 

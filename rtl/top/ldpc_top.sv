@@ -87,9 +87,11 @@ module ldpc_top (
   // from edge n+3, and ing_ready and egr_valid are already low at that edge.
   // With rst_n sampled high at edge m, ing_ready rises after edge m+3, so the
   // first beat can be taken at edge m+4. The AXI readies follow axi_rst_n by
-  // the same numbers of axi_clk edges. A reset of one cycle at the port reaches
-  // every reset flop of the top, so the minimum lengths of 8 clk and 4 axi_clk
-  // cycles leave margin for the engine's own reset.
+  // the same numbers of axi_clk edges, while s_axi_bvalid and s_axi_rvalid
+  // are low from edge n+1, as the AXI protocol wants them low in reset. A
+  // reset of one cycle at the port reaches every reset flop of the top, so
+  // the minimum lengths of 8 clk and 4 axi_clk cycles leave margin for the
+  // engine's own reset.
   ldpc_reset_tree #(
     .CHANNELS      (ENGINES),
     .COLUMNS       (8),
@@ -117,6 +119,7 @@ module ldpc_top (
     .clk           (axi_clk),
     .rst_n         (axi_reset_n),
     .early_rst_n   (axi_early_reset_n),
+    .port_rst_n    (axi_rst_n),
     .scan_en       (scan_en),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),
