@@ -107,11 +107,14 @@ axi_clk    2.352 ns   10 ns       clk divided by two, each rising edge aligned
                                   with a rising edge of clk
 =========  =========  ==========  ==============================================
 
-The SoC's clock generator divides clk by two to make axi_clk, and the two must
-arrive at the ports with their rising edges aligned. Inside, they are timed as
-synchronous clocks, and no path between them has a synchronizer, so the SoC
-must balance the two clocks to the block's ports like any pair of related
-clocks. In shift mode both clock ports run at 10 ns, in phase.
+The SoC's clock generator divides clk by two to make axi_clk. Inside, the two
+are timed as synchronous clocks, and no path between them has a synchronizer.
+The block's sign-off times both clock ports from one ideal edge, and the only
+allowance for skew and jitter between them is the clock uncertainty that every
+path carries (35 ps for setup, 8 ps for hold). So each rising edge of axi_clk
+must reach its port within 8 ps of the rising edge of clk at the clk port,
+either way, jitter included. In shift mode both clock ports run at 10 ns, in
+phase.
 
 Every port budget counts from the mean clock arrival at the block's registers,
 so the chip must balance its own registers at the block's ports to that
@@ -177,11 +180,9 @@ axi_rst_n   axi_clk   4 axi_clk cycles     returns the registers and the committ
 Both are synchronous and active low, timed like data on their clocks (rst_n
 with the ingress budget, axi_rst_n with the AXI4-Lite budget), and each may be
 applied alone. At power-up both must be applied, in either order or together,
-before the first frame or AXI access. With rst_n sampled low at edge n the
-logic is in reset from edge n + 3, and ing_ready and egr_valid are already low
-at that edge. With rst_n sampled high at edge m, ing_ready rises after edge
-m + 3, so the first beat can be taken at edge m + 4. The AXI readies follow
-axi_rst_n by the same numbers of axi_clk edges.
+before the first frame or AXI access. The Capraia-LDPC interface, Resets at
+the ports, gives the edges at which the stream and AXI handshake outputs go low
+after a reset is first sampled and come back after its release.
 
 A sender on an ingress channel must drop its pending beat after rst_n and
 restart its frame at beat 0, because ingress frames have no marker. A receiver

@@ -87,7 +87,8 @@ to 4i+3. Column 4i+j is in bits 32j+31:32j of the channel's 128 bits, and bit j
 of the column word is bit j of the column. Put simply, beat i carries codeword
 bits 128i to 128i+127 in order. There is no first or last marker. The engine
 counts beats from the first beat after reset and takes every 72 beats as a
-frame.
+frame. A sender must send every frame whole. A partial frame can be abandoned
+only by rst_n, which aborts the frames in progress on every channel.
 
 For example, codeword bit 711 is bit 7 of column 22. Column 22 is column 2 of
 beat 5, so the bit travels in bit 64 + 7 = 71 of beat 5, which on channel 3 is
@@ -178,8 +179,10 @@ specification, Decoder semantics.
 
 Every engine samples the whole committed set at the start of each frame's load
 and keeps it for that frame. A frame whose beat 0 is offered at the ingress
-port 16 clk cycles or more after the COMMIT write's response (s_axi_bvalid high)
-uses the new set. A frame whose load starts in the cycles around the commit uses
+port at a clk edge 16 or more cycles after the first clk edge that samples the
+COMMIT write's s_axi_bvalid high uses the new set. A frame whose beat 3 was
+taken before both the address and the data of the COMMIT write had been taken
+uses the old set. A frame whose load starts in the cycles around the commit uses
 either set, wholly.
 
 ENGINE_ENABLE is not staged and reaches the engines in the same way. When bit k
@@ -236,7 +239,8 @@ OKAY      2'b00   any access to an offset in the map, including writes to ID
                   (ignored), reads of COMMIT (0) and writes that clear a counter
 SLVERR    2'b10   a read or write of an offset not in the map (read data 0, the
                   write changes nothing), and a write whose s_axi_wstrb is not
-                  4'b1111 (the write changes nothing)
+                  4'b1111 (the write changes nothing, at any offset, ID
+                  included)
 ========  ======  ===============================================================
 
 A write with partial strobes to COMMIT commits nothing, and one to a counter
@@ -293,18 +297,26 @@ Resets. rst_n aborts every frame in progress on both streams:
   because ingress has no frame marker.
 * A partial egress frame is cut off, and the receiver discards a frame that had
   no egr_last beat before the reset.
-* While rst_n is low and until the core logic is out of reset, ing_ready and
-  egr_valid are low. A beat offered in the first cycle after the reset is
-  taken when ing_ready rises, and its frame uses the committed configuration.
+* With rst_n first sampled low at clk edge n, ing_ready and egr_valid are low
+  from edge n+3 until the core logic is out of reset. Ingress beats taken at
+  edges n to n+2 are discarded with their frame, and an egress frame whose
+  egr_last beat is transferred by edge n+2 is complete.
+* With rst_n first sampled high at edge m, ing_ready rises after edge m+3, so
+  the first beat can be taken at edge m+4. A beat offered in the first cycle
+  after the reset is taken when ing_ready rises, and its frame uses the
+  committed configuration.
 * The frame counters are cleared. The registers, the committed configuration
   and IRQ_STATUS are not affected, and AXI transactions go on.
 
 axi_rst_n returns every register to its reset value, the committed set
 included, and clears IRQ_STATUS and IRQ_ENABLE, so irq falls. An AXI transaction
 in progress is dropped without a response, and the master must not wait for
-one. While axi_rst_n is low and until the AXI logic is out of reset,
-s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid and s_axi_rvalid are
-low. The streams go on, frames whose load starts after the reset use the reset
+one. With axi_rst_n first sampled low at axi_clk edge n, s_axi_bvalid and
+s_axi_rvalid are low from edge n+1, and s_axi_awready, s_axi_wready and
+s_axi_arready from edge n+3, until the AXI logic is out of reset. An address or
+data taken at edges n to n+2 belongs to a dropped transaction. With axi_rst_n
+first sampled high at edge m, the readies rise after edge m+3, so the first
+address or data can be taken at edge m+4. The streams go on, frames whose load starts after the reset use the reset
 configuration, and the frame counters keep counting. A frame that ends while
 the AXI logic is in reset sets no IRQ_STATUS bit.
 

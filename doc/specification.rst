@@ -445,9 +445,10 @@ rst_n alone
   discarded, and the sender must drop its pending beat and restart at beat 0
   after the reset, because ingress has no frame marker and beats are counted
   from the first beat after reset. A partial egress frame is cut off, and the
-  receiver discards a frame that had no egr_last before the reset. While
-  rst_n is low and until the core logic is out of reset, ing_ready and
-  egr_valid are low. The frame counters are cleared. The register file, the
+  receiver discards a frame that had no egr_last before the reset. ing_ready
+  and egr_valid are low from the edges that the Capraia-LDPC interface gives
+  (Resets at the ports) until the core logic is out of reset. The frame
+  counters are cleared. The register file, the
   configuration (staged, committed and its core copy) and IRQ_STATUS are not
   affected, and AXI transactions go on.
 
@@ -455,9 +456,10 @@ axi_rst_n alone
   The register file returns to its reset values, the committed set included,
   and engines sample those values for frames whose load starts afterwards.
   IRQ_STATUS and IRQ_ENABLE clear. An AXI transaction in progress is dropped
-  without a response. While axi_rst_n is low and until the AXI logic is out of
-  reset, s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid and
-  s_axi_rvalid are low. Decoding goes on, and the frame counters, which are in
+  without a response. s_axi_awready, s_axi_wready, s_axi_arready,
+  s_axi_bvalid and s_axi_rvalid are low from the edges that the Capraia-LDPC
+  interface gives (Resets at the ports) until the AXI logic is out of reset.
+  Decoding goes on, and the frame counters, which are in
   the core domain, keep their values. A frame that ends while the AXI logic is
   in reset sets no IRQ_STATUS bit.
 
