@@ -916,7 +916,9 @@ module ldpc_top_tb;
   // AXI monitor
   logic [31:0] axi_reset_history = '1;
   int axi_reset_edges = 0;
+  int axi_reset_first_edge = 0;
   bit axi_in_reset;
+  bit axi_response_reset;
   int writes_open = 0;
   int addresses_taken = 0;
   int data_taken = 0;
@@ -968,14 +970,23 @@ module ldpc_top_tb;
     axi_settle();
     reset_at_edge = !axi_rst_n;
     axi_in_reset = !axi_reset_history[AXI_RESET_DEPTH - 1];
+    axi_response_reset = !(&axi_reset_history[AXI_RESET_DEPTH - 1:0]);
+    if (reset_at_edge && axi_reset_edges == 0) axi_reset_first_edge = axi_cycle + 1;
 
     if (checks_enabled) begin
       if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid, irq})) begin
         fail("AXI ready, valid or irq output unknown");
       end
-      if (axi_in_reset && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)) begin
-        fail($sformatf("AXI output high for a transfer at an edge where the AXI logic is in reset (awready %0b wready %0b arready %0b bvalid %0b rvalid %0b, axi_rst_n %0b, %0d edges low so far)",
-                       s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid, axi_rst_n, axi_reset_edges));
+      if (axi_in_reset && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
+        fail($sformatf("AXI ready high for a transfer at an edge where the AXI logic is in reset (awready %0b wready %0b arready %0b, axi_rst_n %0b, %0d edges low so far)",
+                       s_axi_awready, s_axi_wready, s_axi_arready, axi_rst_n, axi_reset_edges));
+      end
+      // The valids must already be low at the edge after the one that first
+      // samples axi_rst_n low, because the AXI protocol wants them low in
+      // reset. The readies follow the reset tree and fall later.
+      if (axi_response_reset && (s_axi_bvalid || s_axi_rvalid)) begin
+        fail($sformatf("s_axi_bvalid %0b s_axi_rvalid %0b at axi_clk edge n+%0d, where edge n first sampled axi_rst_n low (axi_rst_n %0b)",
+                       s_axi_bvalid, s_axi_rvalid, axi_cycle + 1 - axi_reset_first_edge, axi_rst_n));
       end
       if (b_stalled && (!s_axi_bvalid || s_axi_bresp !== b_offered)) begin
         fail("bvalid or bresp changed before the response was taken");

@@ -921,6 +921,7 @@
     int offsets [6];
     bit all_before;
     bit some_after;
+    int waited;
 
     watchdog_cycles = 30000;
     differing_frames(SET_MIXED, list);
@@ -1008,6 +1009,38 @@
     repeat (2) @(posedge axi_clk);
     check_reset_values("after an AXI reset at idle");
     check_counters("after an AXI reset at idle");
+
+    // Responses waiting at the AXI reset
+    // Edge n is the first to sample axi_rst_n low. The valids are checked from
+    // edge n+1 up to the next access, three edges after the AXI logic is out
+    // of reset.
+    fork
+      axi_write(ADDR_ITERATION_LIMIT, 32'd3, 4'hF, WRITE_TOGETHER, 60, 1'b0, response, completed, write_time);
+      axi_read(ADDR_FIRST_THRESHOLD, 60, 1'b0, read_data, read_response, read_completed, read_time);
+      begin
+        waited = 0;
+        do begin
+          axi_settle();
+          waited++;
+        end while (!(s_axi_bvalid && s_axi_rvalid) && waited < 20);
+        if (!(s_axi_bvalid && s_axi_rvalid)) fail("responses waiting at the AXI reset: bvalid and rvalid did not both rise");
+        axi_reset(AXI_RESET_MIN);
+      end
+      begin
+        wait (!axi_rst_n);
+        axi_settle();
+        for (int offset = 1; offset <= AXI_RESET_MIN + 2 * AXI_RESET_DEPTH; offset++) begin
+          axi_settle();
+          if (s_axi_bvalid || s_axi_rvalid) begin
+            fail($sformatf("responses waiting at the AXI reset: s_axi_bvalid %0b s_axi_rvalid %0b at axi_clk edge n+%0d",
+                           s_axi_bvalid, s_axi_rvalid, offset));
+          end
+        end
+      end
+    join
+    if (completed || read_completed) fail("a response waiting at the AXI reset was taken");
+    reg_check(ADDR_ITERATION_LIMIT, register_reset(ADDR_ITERATION_LIMIT), "after an AXI reset with responses waiting");
+    reg_check(ADDR_FIRST_THRESHOLD, register_reset(ADDR_FIRST_THRESHOLD), "after an AXI reset with responses waiting");
   endtask
 
   // Both resets together
