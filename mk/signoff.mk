@@ -231,3 +231,20 @@ port_latency_session = mkdir -p $(PORT_LATENCY_DIR) && env DESIGN=ldpc_top NETLI
 port-latency:
 	@$(call port_latency_session,slow,SS)
 	@$(call port_latency_session,fast,FF)
+
+# ---- Settling time of scan_en ----
+# scan_en is held constant in both sign-off modes, so nothing times it. This frees it in mode
+# shift and reports how long before a clock edge at the port a change must come, at SS
+# (setup) and FF (hold), on the top's whole run's parasitics (doc/integration.rst, "Scan").
+SCAN_EN_DIR := $(SIGNOFF_OUT)/scan_en_settle
+scan_en_session = mkdir -p $(SCAN_EN_DIR) && env NETLIST=$(TOP_LAYOUT)/final.v \
+  SPEF=$(TOP_SIGNOFF_PARASITICS)/$(2).spef SDC=constraints/ldpc_top.shift.sdc CORNER=$(1) \
+  EXTRA_LIBS="$(ENGINE_VIEWS)/ldpc_engine_$(2).lib $(SRAM_LIB)" TABLE=$(SCAN_EN_DIR)/$(2).table \
+  sta -no_init -no_splash -threads $(THREADS) -exit scripts/scan_en_settle.tcl > $(SCAN_EN_DIR)/$(2).log 2>&1 && \
+  echo "scan_en settling at $(2) (ps):" && cat $(SCAN_EN_DIR)/$(2).table || \
+  { tail -5 $(SCAN_EN_DIR)/$(2).log; echo "scan-en-settle: the session at $(2) failed"; exit 1; }
+
+.PHONY: scan-en-settle
+scan-en-settle:
+	@$(call scan_en_session,slow,SS)
+	@$(call scan_en_session,fast,FF)
