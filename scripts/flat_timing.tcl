@@ -115,7 +115,65 @@ report_worst_slack > /dev/null
 set ::clock_tree_built 1
 set sdc $::env(SDC)
 need_file $sdc
-set sdc_warnings [count_warnings [list read_sdc $sdc]]
+
+# Port budgets count from the mean clock arrival at the top's own registers, as in the top's
+# sign-off, where the blocks are macros and their registers are left out. In a flat session the
+# blocks' registers would count too, so the SDC is read with its at_mean_arrival calls taking
+# the reference register among the top's own: standard cells whose name has no block's '/'.
+proc top_register {pin} {
+  set instance [$pin instance]
+  return [expr {[string first / [get_full_name $instance]] < 0 &&
+                [string match *_ASAP7_75t_* [get_property $instance ref_name]]}]
+}
+
+proc top_mean_arrival {clock} {
+  set name [get_full_name [get_clocks $clock]]
+  set all [::clock_arrival::latencies]
+  if {![dict exists $all $name]} {
+    error "top_mean_arrival: $name reaches no register"
+  }
+  set times {}
+  dict for {pin corners} [dict get $all $name] {
+    if {[top_register $pin]} {
+      dict for {corner time} $corners {
+        dict lappend times $corner $time
+      }
+    }
+  }
+  if {[dict size $times] != 1} {
+    error "top_mean_arrival: $name reaches no register of the top at one corner"
+  }
+  set values [lindex $times 1]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set best {}
+  dict for {pin corners} [dict get $all $name] {
+    if {![top_register $pin]} {
+      continue
+    }
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} {
+      continue
+    }
+    set off [expr {abs([lindex [dict get $rising $name] 1] - $mean)}]
+    if {$best eq "" || $off < [lindex $best 0]} {
+      set best [list $off $pin]
+    }
+  }
+  if {$best eq ""} {
+    error "top_mean_arrival: $name reaches no register of the top on a rising edge"
+  }
+  set pin [lindex $best 1]
+  puts "port budgets of $name count from [get_full_name $pin], nearest the mean of [llength $values] registers of the top"
+  return [list -clock $name -reference_pin $pin]
+}
+set channel [open $sdc r]
+set sdc_text [read $channel]
+close $channel
+set port_sdc $out_dir/[file rootname [file tail $sdc]].ports.sdc
+set channel [open $port_sdc w]
+puts -nonewline $channel [string map {at_mean_arrival top_mean_arrival} $sdc_text]
+close $channel
+set sdc_warnings [count_warnings [list read_sdc $port_sdc]]
 if {$sdc_warnings > 0} {
   fault "$sdc raised $sdc_warnings warnings while being read"
 }
