@@ -21,15 +21,15 @@ ldpc_top,bench_idle_from_ns,168
 ldpc_top,bench_idle_to_ns,3695
 ldpc_top,bench_workload_from_ns,1145
 ldpc_top,bench_workload_to_ns,2838
-ldpc_top,cell_area_um2,8974.63
+ldpc_top,cell_area_um2,9385.03
 ldpc_top,core_area_um2,221657
 ldpc_top,die_area_um2,222017
 ldpc_top,excepted_endpoints,0
 ldpc_top,exceptions,2
-ldpc_top,hold_slack_ns,0.002451
+ldpc_top,hold_slack_ns,0.009673
 ldpc_top,period_ns,1.176
-ldpc_top,power_mw,553.333
-ldpc_top,setup_slack_ns,0.011718
+ldpc_top,power_mw,552.004
+ldpc_top,setup_slack_ns,0.011985
 ldpc_top,synth_cells,28850
 ldpc_top,timed_endpoints,82054
-ldpc_top,wire_length_um,1.43094e+06
+ldpc_top,wire_length_um,1.44045e+06

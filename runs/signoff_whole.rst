@@ -286,3 +286,55 @@ minutes into the run and that of mode shift from 90 to 120; the drc deck ended a
 minutes and the router's checker, which checks again in smaller tiles where a tile's edges
 show markers, at 146. Beside it ran the functional flat-timing sessions (28 to 30 GB) from
 its 19th minute on; the machine held up to 44 GB.
+
+Both levels on the layouts of commit ba90857
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top was laid out again from RTL for the mend of the AXI response valids (commit ba90857,
+runs/axi_reset.rst), and the engine was rebuilt with it from an empty build folder, to the
+same netlist and figures as its earlier layout. The engine's whole run at the release bars
+(commit acaee31, whose engine inputs equal ba90857's, 8 cores, 6,698 s) ended::
+
+  PASS  record       19 of 19 items passed, 0 s
+  figures: ... power_mw=8.556 period_ns=1.176 setup_slack_ns=0.05569 hold_slack_ns=0.011025 ...
+  SIGNOFF PASS ldpc_engine: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The top's whole run (commit 9fb7608, 6 cores, ``--record``, 5,110 s) started while the
+engine's was in its timing audit. Its power check, 19 minutes in, found the engine's report
+already written and counted each engine with its 8.556 mW. It ended::
+
+  PASS  mutants      2 of 2 items passed, 1007 s
+          note: survivor 20 (all): rtl/engine/ldpc_engine.sv:95: g_channel[3].u_engine.u_root_gate.enable stuck at 1
+  PASS  power        4 of 4 items passed, 1159 s
+  PASS  ir           2 of 2 items passed, 1716 s
+  PASS  slack        36 of 36 items passed, 2387 s
+  PASS  drc          3 of 3 items passed, 3122 s
+  PASS  sdc          21 of 21 items passed, 4843 s
+  PASS  routing      6 of 6 items passed, 5109 s
+  PASS  levels       1 of 1 items passed, 0 s
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  figures: ... cell_area_um2=9385 wire_length_um=1.4404e+06 power_mw=552 period_ns=1.176 setup_slack_ns=0.011985 hold_slack_ns=0.009673 ...
+  SIGNOFF PASS ldpc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+So both levels are signed off on these layouts, in two whole runs, the engine's at the
+release bars and the top's at the normal bars. The top's figures:
+
+===========================  ==============================================================
+Figure                       Whole run of commit 9fb7608
+===========================  ==============================================================
+Worst setup, clk             +12.0 ps (func, SS, ``ing_valid[0]`` to channel 0's branch gate)
+Worst setup, axi_clk         +226.8 ps (func, SS, ``frames_decoded[17]`` to ``s_axi_rdata[17]``)
+Worst hold                   +9.7 ps (FF, ``s_axi_wvalid`` to the AXI slave's write-data gate)
+Shift                        setup +8.066 ns at SS, hold +9.7 ps at FF
+Static drop                  0.93% on VDD (6.53 mV), 1.00% on VSS (7.02 mV), at channels 6
+                             and 2's SRAMs
+Power                        552.0 mW at TT
+Cells                        74,417 placed, 9,385.0 um2 of the top's own cells, 76.4% used
+Clock arrival (mean)         clk 861 ps at SS and 473 ps at FF, axi_clk 886 and 461 ps
+Mutants                      96.7% caught, every control mutant
+===========================  ==============================================================
+
+The cell area rose by 410 um2 over the layout of commit fb4965c and the clk tree's mean
+arrival by 80 ps at SS; the reasons were not looked into. Beside the top's run ran, in
+turn, the flat shift sessions, the simulator checks and a CI dry run; its peak memory was not
+recorded.
