@@ -8,19 +8,19 @@ edge, its egress streams leave on the north edge, and everything else is on the
 west edge. Ports, registers and stream formats are specified in the
 Capraia-LDPC interface, and the design in the Capraia-LDPC specification.
 
-The figures below come from runs on the layouts that the whole sign-off runs
-signed off, the engine's in its run of commit 3bcd703 and the top's in its run
-of commit 2ae0544 (the rebuild of commit 6816e37 with the ECO of commit
-2ae0544), and each names its run. The release run, which will build the
-hand-off set from these layouts, has not run yet, so every figure is from the
-earlier run named.
+The figures below come from the layouts of commit ba90857, which the engine's
+whole run of commit acaee31 (at the release bars) and the top's whole run of
+commit 9fb7608 signed off, and each names its run. No single release run has
+judged both levels yet.
 
 
 Hand-off set
 ============
 
 ``make handoff`` builds the set at both levels from the databases that the
-sign-off runs judged, without running a layout stage. ``make handoff-check``
+sign-off runs judged, without running a layout stage. The set of the layouts
+of commit ba90857, from the engine's run of commit acaee31 and the top's of
+commit 9fb7608, was built and read back whole (26 files). ``make handoff-check``
 reads it back: each database, the netlist with supply pins, the LEF and
 Liberty of every corner in both modes with the netlist, SDC and SPEF, the GDS,
 and every file against the manifest. For each level the set holds:
@@ -41,14 +41,12 @@ manifest.txt                  size, sha256, commit, sign-off run and generator o
                               file
 ============================  ============================================================
 
-The engine's views carry its derates. The top's layout from commit 7a51b5b is
-built against them, while its whole sign-off run of commit 2ae0544 read views
-without derates (see Timing not covered). The SDC of both levels sources the
+The engine's views carry its derates, and the top is laid out and signed off
+against them. The SDC of both levels sources the
 sign-off command's helper for the mean clock arrival (at_mean_arrival), which a
 reader elsewhere needs as well.
 The sign-off command extracts every corner with one set of RC rules, so the
-three SPEF files of a level are the same file (the top's three were identical
-in its run of commit 2ae0544). The SRAM (fakeregfile_128x64) is not in the
+three SPEF files of a level are the same file. The SRAM (fakeregfile_128x64) is not in the
 set. Its LEF, Liberty and model come from the platform, which has no layout
 for it.
 
@@ -75,7 +73,7 @@ west   AXI4-Lite (98), irq, clk, axi_clk, rst_n,           138  M4,    y = 127.4
 
 Each column has 260 ingress pins on the south edge and 280 egress pins on the
 north edge, spread over the engine's width less 1 um at each side. The
-positions are those of the final DEF of the top's run of commit 2ae0544.
+positions are those of the final DEF of the top's layout of commit ba90857.
 
 The top routes signals on M2 to M7 and the engines on M2 to M6. The top's M7
 carries the stream wires over the engines and its straps over the whole die,
@@ -120,48 +118,42 @@ Every port budget counts from the mean clock arrival at the block's registers,
 so the chip must balance its own registers at the block's ports to that
 latency. The table gives the latency at the registers that each group of
 ports reaches, in mode func, midway between the early and late arrival (5%
-derates), on the layout of commit fb4965c with the parasitics of the top's
-whole run of that layout. ``make port-latency`` writes it
-(``build/signoff/port_latency/SS.table`` and ``FF.table``): for each bus it
-finds the registers that the bus's paths reach or start from, and reads the
-clock arrival at their clock pins. Engines and SRAMs are not counted as
-registers.
+derates), on the top's layout with the parasitics of its whole sign-off run.
+``make port-latency`` writes it (``build/signoff/port_latency/SS.table`` and
+``FF.table``): for each bus it finds the registers that the bus's paths reach
+or start from, and reads the clock arrival at their clock pins. Engines and
+SRAMs are not counted as registers.
 
 ==============================  ========  ========================  ========================
 ports                           clock     SS: least, mean, most     FF: least, mean, most
                                           (ps)                      (ps)
 ==============================  ========  ========================  ========================
-ing_valid                       clk       771, 784, 795             431, 439, 447
-ing_data                        clk       759, 780, 798             426, 440, 451
-ing_ready                       clk       771, 784, 795             431, 439, 447
-egr_ready                       clk       771, 785, 796             432, 440, 447
-egr_valid                       clk       771, 785, 796             432, 440, 447
-egr_data, egr_last, egr_status  clk       764, 781, 793             429, 440, 447
-rst_n                           clk       773                       435
-scan_in[0] to [15]              clk       779, 781, 782             440, 442, 443
-scan_out[0] to [15]             clk       779, 781, 783             440, 442, 442
-s_axi_* inputs, axi_rst_n       axi_clk   859, 861, 865             446, 448, 448
-s_axi_* outputs, irq            axi_clk   860, 861, 862             447, 448, 448
-scan_in[16], scan_out[16]       axi_clk   855 and 854               440 and 440
-all registers (the budgets'     clk       780 (388 to 810)          440 (230 to 453)
-origin)                         axi_clk   856 (852 to 865)          441 (437 to 448)
+ing_valid                       clk       854, 864, 874             467, 473, 479
+ing_data                        clk       854, 860, 871             465, 472, 483
+ing_ready                       clk       855, 865, 874             467, 473, 479
+egr_ready                       clk       856, 866, 874             467, 474, 480
+egr_valid                       clk       858, 867, 874             469, 474, 480
+egr_data, egr_last, egr_status  clk       856, 863, 870             465, 473, 481
+rst_n                           clk       852                       470
+scan_in[0] to [15]              clk       859, 860, 861             473, 473, 474
+scan_out[0] to [15]             clk       858, 860, 862             472, 475, 480
+s_axi_* inputs, axi_rst_n       axi_clk   889, 891, 892             464, 465, 466
+s_axi_* outputs, irq            axi_clk   889, 889, 891             464, 464, 465
+scan_in[16], scan_out[16]       axi_clk   883 and 883               460 and 460
+all registers (the budgets'     clk       861 (471 to 875)          472 (266 to 483)
+origin)                         axi_clk   886 (880 to 892)          461 (457 to 466)
 ==============================  ========  ========================  ========================
 
 The chip should therefore place the clock edge at its own registers at about
-780 ps after the block's clock ports at SS and 440 ps at FF for clk, and 856
-and 441 ps for axi_clk. The axi_clk tree is balanced against clk at FF, where
-hold binds the paths between the two clocks, so at SS its registers see the
-clock about 76 ps after the clk registers. ing_valid and egr_ready also reach
-the channel's branch and buffer clock gates, which are not registers in the
-table and see the clock earlier. Those paths are inside the port budgets and
-met in the sign-off run.
-
-On the layout of commit 2ae0544 the means at SS were 752 ps for clk and
-758 ps for axi_clk; the axi_clk tree has since been balanced at FF, and the
-core margin of commit fb4965c moved the clk tree. The layout flow's own
-extraction gives the long wires less delay than the sign-off command's, so a
-chip timed with the flow's parasitics sees less latency (about 28 ps less at
-SS on that earlier layout).
+861 ps after the block's clock ports at SS and 472 ps at FF for clk, and 886
+and 461 ps for axi_clk. The axi_clk registers see the clock 11 ps before the
+clk registers at FF, where hold binds the paths between the two clocks, and
+25 ps after them at SS. ing_valid and egr_ready also reach the channel's branch
+and buffer clock gates, which are not registers in the table and see the clock
+earlier. Those paths are inside the port budgets and met in the sign-off run.
+The layout flow's own extraction gives the long wires less delay than the
+sign-off command's, so a chip timed with the flow's parasitics sees less
+latency.
 
 
 Resets
@@ -192,9 +184,9 @@ Capraia-LDPC specification, Resets, gives what each reset does in full.
 
 The testbench applies the resets at exactly these lengths (+test=reset_core,
 +test=reset_axi, +test=reset_both), and all its runs passed in the top's whole
-run of commit 2ae0544. The own check ``make reset-x`` found no control output
+run of commit 9fb7608. The own check ``make reset-x`` found no control output
 unknown after reset on the RTL, synthesized and final netlists of both levels,
-on the top's layout before the ECO of commit 2ae0544.
+on the layouts of commit ba90857.
 
 
 Scan
@@ -208,24 +200,33 @@ simulated on the final netlist.
 =========  ========  ================================================  ==============
 chain      clock     contents                                          flops
 =========  ========  ================================================  ==============
-0 to 15    clk       chain k: channel k's registers, the shared        4,109 to 4,341
+0 to 15    clk       chain k: channel k's registers, the shared        4,100 to 4,314
                      registers nearest engine k, then engine k
 16         axi_clk   the register file, the AXI4-Lite slave and the      351
                      axi_rst_n stages
 =========  ========  ================================================  ==============
 
 The chains hold 66,821 flops, every flop of the netlist. Chain 3 is the longest
-(4,341 flops), so a full load takes 4,341 shift cycles, 43.4 us at 10 ns.
+(4,314 flops), so a full load takes 4,314 shift cycles, 43.1 us at 10 ns.
 scan_in[k] and scan_out[k] belong to chain k. Every chain enters and leaves
 through a register at the west edge. The chain lengths and a flush of 1,024
 bits through each chain without error are from ``make scan-shift`` on the final
-netlist of the top's layout before the ECO of commit 2ae0544, which changed no
-register.
+netlists of the layouts of commit ba90857.
 
-Shift mode meets setup by 7.987 ns at SS and hold by 2.5 ps at FF in the top's
-whole run of commit 2ae0544, and by 8.123 ns and 11 ps in flat timing of both
-levels on the same layout. scan_en, rst_n and scan_in[0] to [15] take the
-ingress budget of 530 ps, scan_in[16] and scan_out[16] the AXI4-Lite budget.
+Shift mode meets setup by 8.066 ns at SS and hold by 9.7 ps at FF in the top's
+whole run of commit 9fb7608, and by 8.098 ns and 13 ps in flat timing of both
+levels on the same layout. rst_n and scan_in[0] to [15] take the ingress
+budget of 530 ps, scan_in[16] and scan_out[16] the AXI4-Lite budget.
+
+scan_en is held constant in both timed modes (0 in func, 1 in shift), so the
+block's sign-off times no path from it. A change of scan_en at its port must
+come at least 0.76 ns after a rising edge at the clock ports and at least
+2.17 ns before the next one (SS; 0.44 and 1.04 ns at FF). A 10 ns shift clock
+leaves room for that, and the functional period does not. The figures are the
+worst paths from scan_en to the scan flops' scan enables, the clock gates'
+test enables and the engines' scan_en pins, whose views carry the engines' own
+trees, with scan_en freed in mode shift on the top's layout of commit ba90857
+and the parasitics of its whole sign-off run (``make scan-en-settle``).
 
 
 Port budgets
@@ -240,19 +241,17 @@ block's mean clock arrival.
 =====================================  =======  ===========
 ports                                  clock    delay
 =====================================  =======  ===========
-ing_*, rst_n, scan_en, scan_in/out     clk      530 ps
-[0] to [15]
+ing_*, rst_n, scan_in/out [0] to [15]  clk      530 ps
 egr_*                                  clk      590 ps
 s_axi_*, irq, axi_rst_n,               axi_clk  1,290 ps
 scan_in/out[16]
+scan_en                                clk      not timed (Scan)
 =====================================  =======  ===========
 
 Egress has the larger budget because the buffer manager that receives it sits
-farther away. With these budgets the top's whole run of commit 2ae0544 met
-setup by 11.7 ps at SS and hold by 2.5 ps at FF. Its fifth run (commit
-8e095fb), whose timing figures the sixth equals, names the worst setup path,
-``ing_valid[2]`` to channel 2's branch gate, and gives axi_clk 304 ps of setup
-slack at SS.
+farther away. With these budgets the top's whole run of commit 9fb7608 met
+setup by 12.0 ps at SS, on ``ing_valid[0]`` to channel 0's branch gate, and
+hold by 9.7 ps at FF, and gave axi_clk 227 ps of setup slack at SS.
 
 
 Power
@@ -262,18 +261,18 @@ The block has one supply domain and no power switches. Full load is all 16
 engines decoding and idle all engines waiting with both clocks running, with
 the activity of the testbench's +test=workload and +test=idle runs. The own
 check ``make idle-power`` gives, on the final netlists and parasitics of both
-levels (the top's layout of commit fb4965c). The specification's figure is the
-standard cells' (engines and the top's cells): 10.90 mW idle against 150.59 mW
-under load, 7.24%, within the 15% limit.
+levels (the layouts of commit ba90857). The specification's figure is the
+standard cells' (engines and the top's cells): 10.90 mW idle against 150.71 mW
+under load, 7.23%, within the 15% limit.
 
 ===============  ===============  ===========  ==================
 part             full load (mW)   idle (mW)    idle, of full load
 ===============  ===============  ===========  ==================
-engines (16)     137.29           0.48         0.35%
-top's cells      13.30            10.42        78.4%
-standard cells   150.59           10.90        7.24%
+engines (16)     137.30           0.48         0.35%
+top's cells      13.41            10.42        77.7%
+standard cells   150.71           10.90        7.23%
 SRAMs (64)       301.02           8.25         2.74%
-whole block      451.61           19.15        4.24%
+whole block      451.73           19.15        4.24%
 ===============  ===============  ===========  ==================
 
 The top's own cells draw most of their load power idle too, since the clk tree
@@ -282,12 +281,12 @@ figures are those of their Liberty view, about 4.7 mW each under load against
 the 1.5 mW that the specification's power budget assumes; the whole block's
 ratio with them is for information only.
 
-The sign-off command's figure for the whole block is 550.99 mW at TT, in the
-top's whole run on the layout of commit fb4965c. Its instance report gives the
-SRAMs 300.7 mW and the top's cells 17.4 mW. Of the rest, 16 x 8.556 mW are the
-engines at the figure of the engine's own run, and 96.0 mW equal 64 times the
-1.5 mW that the locked limits give each SRAM, which the sign-off command adds
-to the SRAM's Liberty power. The specification counts each SRAM at 1.5 mW in
+The sign-off command's figure for the whole block is 552.0 mW at TT, in the
+top's whole run of commit 9fb7608. Of it, 18.5 mW are the top's own cells and
+533.5 mW the macros: 16 x 8.556 mW for the engines at the figure of the
+engine's own run, and 396.6 mW for the SRAMs, which holds 96.0 mW equal to 64
+times the 1.5 mW that the locked limits give each SRAM, which the sign-off
+command adds to the SRAM's Liberty power. The specification counts each SRAM at 1.5 mW in
 all, so that figure and the static drop below are judged with more SRAM current
 than specified; the item stands in the sign-off pending list.
 
@@ -300,14 +299,14 @@ rail as 1% inside an engine and 2% at the top.
 =============  =======  =====================  =====================  ==========================
 level          share    VDD                    VSS                    run
 =============  =======  =====================  =====================  ==========================
-engine         1%       0.17% (1.19 mV)        0.24% (1.64 mV)        engine, commit 3bcd703
-top            2%       0.93% (6.51 mV)        1.00% (7.00 mV)        top, layout of fb4965c
-both           3%       1.10% (7.70 mV)        1.24% (8.65 mV)        ``make ir-sum`` on those
+engine         1%       0.17% (1.19 mV)        0.24% (1.64 mV)        engine, commit acaee31
+top            2%       0.93% (6.53 mV)        1.00% (7.02 mV)        top, commit 9fb7608
+both           3%       1.10% (7.72 mV)        1.24% (8.66 mV)        ``make ir-sum`` on those
                                                                       two runs
 =============  =======  =====================  =====================  ==========================
 
 Both levels' analyses are static, at a supply of 0.70 V and the power of the
-sign-off command's power check (8.56 mW for an engine, 551 mW for the block,
+sign-off command's power check (8.56 mW for an engine, 552 mW for the block,
 which counts each SRAM at its Liberty power and 1.5 mW more; see Power). Each
 takes its supplies as ideal: the engine along its 23 M6 pin shapes a rail, the
 top along its 62 M9 straps a rail. The drop from the package bumps to the M9
@@ -326,8 +325,9 @@ during the load, at +80 ps, and the worst register whose worst path is the
 loop itself, ``u_aligner.aligned[264]`` from ``aligned[251]``, has +94 ps. So
 the loop is met by at least 80 ps. A read-only session with the layout flow's
 parasitics times the loop alone at +83 ps at SS over 17 cells, and at +613 ps
-at FF. Flat timing of both levels meets every path of the hierarchy, the loop
-included, by 12 ps or more.
+at FF. The engine's layout is unchanged since, and its run of commit acaee31
+gave the same worst setup slack (+55.7 ps). Flat timing of both levels meets
+every path of the hierarchy, the loop included.
 
 
 SRAM view and what was not checked
@@ -352,38 +352,23 @@ sign-off run's LVS, which passed, is the only check of those joins.
 Timing not covered
 ------------------
 
-Up to commit 2ae0544 the engine's Liberty views were written without derates,
-and the top's derates leave a view's setup and hold arcs alone, so the top's
-sign-off slack at the engine's inputs was optimistic by up to about 40 ps.
-From commit 7a51b5b the views carry the engine's derates. On the top's layout
-of commit f879202 the top's slack on them agrees with flat timing within 0.7 ps
-at the ten worst engine pins of each check at the slow corner (``make
-boundary-compare``). The sign-off command's timing checks on the top's layout
-of commit fb4965c are the latest (setup +23.3 ps at SS, hold +8.1 ps at FF);
-its whole run has not been made.
+The top is timed on the engine's Liberty views, which carry the engine's
+derates. On the top's layout of commit f879202 the top's slack on them agreed
+with flat timing within 0.7 ps at the ten worst engine pins of each check at
+the slow corner (``make boundary-compare``), which has not run on the current
+layout. Flat timing times the ports from the mean clock arrival at the top's
+own registers, as the top's sign-off does.
 
 Not checked
 -----------
 
-* The hand-off set was built from copies of the layouts of commits 3bcd703
-  (engine) and 2ae0544 (top) and read back; every part passed except the top's
-  GDS, which reached up to 23 nm past the top's outline at its south and north
-  edges (the rails and vias of the edge rows, the M5 straps that end there and
-  the edge cells' GCut). From commit fb4965c the top's rows stop 0.27 um short of
-  those edges, and the GDS read-back of the layout built from it lies within the
-  outline (run record "Top clock trees and routing", section "Core margin at the
-  south and north edges").
-  No hand-off set has yet been built from that layout, so the whole read-back has
-  not run on it.
-* ``make reset-x`` and ``make scan-shift`` last ran on the top's layout of
-  commit 118501f, before its ECO, and ``make idle-power`` on the layout of commit
-  72ac1ce; none has run on the current layout of commit fb4965c.
-* Only scan shift is timed. No capture mode is constrained, and no test pattern
-  was generated or simulated.
+* Only scan shift is timed, with scan_en held at 1 (see Scan for the settling
+  time that it needs). No capture mode is constrained, and no test pattern was
+  generated or simulated.
 * The kit has no antenna rules and no LVS deck. LVS traced the GDS's metal and
   vias to the cells' pins, and the DRC deck ran on 456 of the die's 2,278
-  windows, with 380,071 markers in 14 rules that stock blocks break too left
-  unjudged.
+  windows, with 373,128 markers in 14 rules that stock blocks break too left
+  unjudged (top's whole run of commit 9fb7608).
 * Power leaves out glitches, because its activity comes from a run without cell
   delays.
 * IR drop is static only, with ideal supplies at the block's straps.

@@ -93,6 +93,10 @@ top          2ae0544  ECO of 2ae0544   PASS, 29 checks      +0.0117     +0.0025 
 top          014b693  fb4965c          FAIL: record (29     +0.0233     +0.0081    8,974.6     every check of the layout passes at
                                        passed, --release)                                      the release bars; its cell area
                                                                                                recorded anew
+engine       acaee31  rebuild of       PASS, 28 checks,     +0.0557     +0.0110    4,588.7     the engine passes at the release bars
+                      acaee31          --release
+top          9fb7608  ba90857          PASS, 29 checks      +0.0120     +0.0097    9,385.0     the layout with the AXI valids' mend
+                                                                                               is signed off; figures recorded
 ===========  =======  ===============  ===================  ==========  =========  ==========  ======================================
 
 (5) Before version 1.6d. The commit was not recorded, and the first of these two ran
@@ -111,14 +115,16 @@ was not recorded. Every top run from commit bf80370 on judged the rebuild of com
 the third to fifth runs before the ECO of commit 2ae0544 and the sixth after it. The ECO
 keeps every cell's size, and 9,763.2 um2 is the sixth run's own figure. runs/signoff.csv holds the
 figures that ``--record`` wrote, the engine's from its passing run of commit c0d0d88 and the
-top's from its passing run of commit 2ae0544.
+top's from its passing run of commit 9fb7608 on the layout of commit ba90857.
 
 Flat timing and the ECO it called for
 -------------------------------------
 
 ``make flat-timing`` times both levels' final netlists together, with both levels'
-parasitics (flat_timing.rst). The layouts are those above: the engine at 16 x 4,588.7 um2
-and the top at 9,763.2 um2 of cells.
+parasitics (flat_timing.rst). The layouts are those above: the engine at 16 x 4,588.7 um2,
+and the top at 9,763.2 um2 of cells up to commit 2ae0544 and 9,385.0 um2 on the layout of
+commit ba90857. From commit 9fb7608 the sessions time the ports from the top's own registers,
+as the top's sign-off does.
 
 ==========  =======  ==================  ==========  =========  ================  ================
 Session     Commit   Top layout          Setup (ns)  Hold (ns)  Setup through     Hold through
@@ -132,6 +138,10 @@ func, SS    2ae0544  ECO of 2ae0544      +0.012      +0.019     +0.012          
 func, FF    2ae0544  ECO of 2ae0544      +0.262      +0.009     +0.569            +0.010
 shift, SS   2ae0544  ECO of 2ae0544      +8.123      +0.029     +8.870            +0.120
 shift, FF   2ae0544  ECO of 2ae0544      +8.406      +0.011     +9.403            +0.051
+func, SS    9fb7608  ba90857             +0.022      +0.018     +0.033            +0.048
+func, FF    9fb7608  ba90857             +0.264      +0.010     +0.577            +0.018
+shift, SS   9fb7608  ba90857             +8.098      +0.026     +8.865            +0.107
+shift, FF   9fb7608  ba90857             +8.399      +0.013     +9.405            +0.044
 ==========  =======  ==================  ==========  =========  ================  ================
 
 The session of func at SS on commit 3bcd703 missed setup by 0.4 ps at two endpoints, both

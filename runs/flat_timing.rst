@@ -313,6 +313,48 @@ search returns the worst path through any of them, and they gave the same figure
 where both ran on one layout (the shift sessions above). A functional session so takes
 about 40 minutes in place of 80 to 95.
 
+The layout of commit ba90857
+----------------------------
+
+The top was laid out again from RTL for the mend of the AXI response valids (commit
+ba90857, runs/axi_reset.rst), with the engine rebuilt from an empty build folder to the
+same netlist and figures as before. The first functional session at SS, with the script of
+commit 4b22989, failed hold::
+
+  FAIL: hold slack -0.022 ns, 19 failing endpoints (func, slow)
+  hold from ing_valid[13] to g_channel[13].u_ingress.spare_valid$_SDFF_PP0_/D
+
+Every failing endpoint was a port path (``ing_valid`` and ``egr_ready`` into the channels'
+stream registers behind their branch gates). The SDC gives each port its budget from the
+register nearest the mean clock arrival (at_mean_arrival). In the top's own sign-off the
+engines and SRAMs are macros and their registers are left out, but the flat session counted
+the engines' registers too and took its reference in engine 13 (760.6 ps at SS), where the
+top's own timing on the same parasitics took a register of the top at 803.1 ps. So flat
+timing held the ports' hold 42 ps too strict and their setup as much too loose. The top's
+own timing with the engines' views met the same path by +20.8 ps.
+
+From commit 9fb7608 the flat session reads the SDC with the reference register taken among
+the top's own standard cells (11,366 clk and 351 axi_clk registers, every flop of the top),
+so the ports are timed from the origin that the integration notes give. The bad inputs of
+``make flat-timing-fails`` still failed as they must, and the known boundary case still
+gave its crossings. Sessions on the layout of commit ba90857, one search through the
+far-side loads:
+
+===========  ========  =======  ==========  ==========  =======  =======
+session      setup ns  hold ns  crossing    crossing    time s   peak GB
+                                setup ns    hold ns
+===========  ========  =======  ==========  ==========  =======  =======
+func, SS     +0.022    +0.018   +0.033      +0.048      1,568    37.7
+func, FF     +0.264    +0.010   +0.577      +0.018      1,386    38.4
+shift, SS    +8.098    +0.026   +8.865      +0.107      310      6.5
+shift, FF    +8.399    +0.013   +9.405      +0.044      264      6.5
+===========  ========  =======  ==========  ==========  =======  =======
+
+The worst setup path at SS now starts at a port (``ing_valid[5]`` into channel 5's branch
+gate), since the ports' setup lost the 42 ps that the engines' registers had lent them. The
+worst hold path is still the one that failed before, ``ing_valid[13]`` to channel 13's
+spare register.
+
 What follows
 ------------
 

@@ -176,3 +176,31 @@ flat sessions take about 40 minutes each with the one boundary search (flat_timi
 "Where a functional session spends its time and memory"), at a peak of 36.5 GB beside the
 engine's audits (a timing session of the engine with its port searches held 1.4 GB; the
 audits' own memory was not measured).
+
+
+The engine's whole run at the release bars
+------------------------------------------
+
+No ``make signoff`` has run since. On another host of the same kind (15 cores, 47 GB, AMD
+EPYC), the engine was rebuilt from an empty build folder on commit acaee31 (4 minutes, the
+same netlist, layout and figures as before) and run whole with ``--release`` (8 cores). Two
+functional flat-timing sessions of the top (8 threads, up to 37.7 GB) and the top's build
+ran beside it. It ended in 6,698 s (1 h 52 min)::
+
+  PASS  mutants      2 of 2 items passed, 1142 s
+  PASS  exceptions   3 of 3 items passed, 6697 s
+  PASS  sdc          20 of 20 items passed, 6698 s
+  PASS  record       19 of 19 items passed, 0 s
+  figures: ... power_mw=8.556 period_ns=1.176 setup_slack_ns=0.05569 hold_slack_ns=0.011025 ...
+  SIGNOFF PASS ldpc_engine: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+So the engine passes at the release bars, where its own testbench no longer counts (the
+top's bench alone gives its mutants and coverage). Its run took half as long as the runs
+above. ``make port-search-times-engine`` on this host gives the same timing graph (6,892
+clock infos, 11,935,220 arrivals) and 16.1 s a search from an ``ing_data`` bit against 26.1
+s above, one pass over the ports in 39 minutes against 66. The difference is the host's
+speed, not the design or the run's neighbours.
+
+The top's whole run found the engine's report already written when its power check ran
+(19 minutes into it), so on this host the two runs no longer need to follow each other for
+power, and only the top's levels check, at its end, needs the engine's run to have ended.
