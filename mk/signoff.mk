@@ -51,20 +51,21 @@ early:
 #
 # The two whole runs set the length. Each spends most of its time in the sign-off command's
 # timing audit, which searches the paths of every port in turn, twice, on one thread a mode.
-# At the engine the 128 ing_data ports take about 27 s a search, against about 1 s for the
+# At the engine the 128 ing_data ports take 16 to 27 s a search, by host, against about 1 s for the
 # others, because each reaches the lanes, the bypass loop and the syndrome bank
 # (make port-search-times; runs/make_signoff.rst). The top's whole run needs the engine's
 # report, which the engine's run writes at its end, for its power check and its levels check,
-# so it cannot start earlier. Expected times, from the runs so far:
+# so it cannot start earlier. Expected times, from the runs of the layouts of ba90857 (the
+# slower host of the earlier runs took 1.6 times as long for each path search):
 #
 #   0:00  engine build (4 min)
-#   0:04  engine whole run (3 h 35 min to 3 h 50 min), top build (27 min), the light checks
-#   0:40  functional flat sessions (two of about 40 min at 8 threads)
-#   3:55  top whole run (2 h 26 min in its run on the layout of fb4965c, up to 3 h before)
-#   4:25  shift sessions and simulator checks, beside the top's run
-#   6:20  ir-sum and the summary
+#   0:04  engine whole run (1 h 52 min), top build (20 min), the light checks
+#   0:30  functional flat sessions (two of about 26 min at 8 threads)
+#   1:56  top whole run (1 h 25 min)
+#   2:20  shift sessions and simulator checks, beside the top's run
+#   3:25  ir-sum and the summary
 #
-# That is about six and a half hours, over the six that a release run may take.
+# That is about three and a half hours, and about six and a half on the slower host.
 
 # Each part writes its output to PARTS/NAME.log and its result line to PARTS/NAME.result
 # (status, start and end in seconds). A part goes ahead when another fails, except that a
