@@ -588,11 +588,11 @@ buffers' storage, or the cells that a stored bit takes, or both. The other
 units together take 2,529 cells. The configuration pipeline costs the same two
 cells a flop.
 
-Layout takes the top's own logic from 28,850 to 45,728 cells placed and 76,331
-routed. Placement adds a buffer at each of the 4,458 ports, 2,050 tie cells
+Layout takes the top's own logic from 28,850 cells to 74,417 (the layout of
+commit ba90857). Placement adds a buffer at each of the 4,458 ports, tie cells
 and repair buffers. The clock tree and routing stages add most of the rest as hold
-buffers (23,174 of them in the layout of commit 65dc59c), because every
-port's hold budget counts from the mean arrival of a deep clk tree.
+buffers, because every port's hold budget counts from the mean arrival of a deep
+clk tree.
 
 Planned size
 ------------
@@ -607,16 +607,16 @@ whole       430,000             510,000             630,000
 ==========  ==================  ==================  ==================
 
 The planned sizes are the measured ones rounded up: the engine at 29,617 cells
-synthesized and 34,223 routed, the top's own logic at 28,850 and 76,331, and
-the whole at 16 x 29,617 + 28,850 = 502,722 synthesized and
-16 x 34,223 + 76,331 = 623,899 after layout. The engine grew by 14% over its
+synthesized and 34,223 routed, the top's own logic at 28,850 and at most 76,331
+in its layouts so far (74,417 in the current one), and the whole at 16 x 29,617 + 28,850 = 502,722 synthesized and
+16 x 34,223 + 74,417 = 621,985 after layout. The engine grew by 14% over its
 estimate, mostly in the bank and aligner's registers, and the top's own logic
 doubled because of the buffers' storage. Neither level has been cut or padded
 to meet the estimate, and every unit does what this specification asks of it.
 The locked limits keep the ceilings set from the estimates, 52,000 cells for
 the engine and 28,000 for the top's own logic. The top's synthesized netlist is
 3% above its ceiling, and the sign-off size check passes it (whole sign-off
-run of commit 2ae0544).
+run of commit 9fb7608).
 
 
 Floorplan and clocking
