@@ -29,6 +29,7 @@ ldpc_engine_route   engine  rebuild on 1a1fab9           GDS and views          
 ldpc_top_route      top     rebuild of 6816e37           detailed placement       +0.089    0        +0.007     not run   not run     7,135.6
 ldpc_top_route      top     rebuild of 6816e37           detailed route           +0.002    0        +0.005     0 (4)     0           9,762.2
 ldpc_top_route      top     ECO of 2ae0544 on it         GDS                      +0.020    0        +0.006     0 (4)     0           9,763.2
+ldpc_top_route      top     rebuild of ba90857           GDS                      +0.022    0        +0.010     0 (7)     0           9,385.0
 ==================  ======  ===========================  =======================  ========  =======  =========  ========  ==========  ==========
 
 (1) The record's 4,296.4 um2 counts the taps. Their 39.1 um2 is taken out here, the
@@ -42,6 +43,10 @@ was not kept, so the taps can't be taken out.
 
 (4) Global routing left 213 gcell edges over the 25% reserve, each with free tracks, so no
 edge overflows.
+
+(7) Global routing listed 66 gcells over the reserve in its congestion report, and the
+router ended with no violation (ldpc_top_route.rst, "Layout of commit ba90857"). The area is
+the sign-off command's ``cell_area_um2``.
 
 The engine's areas of the current layout come from ``build/ldpc_engine/layout/2_place.def``
 and ``final.def`` (the rebuild on commit 1a1fab9, which the engine's passing run of commit

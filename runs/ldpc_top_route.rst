@@ -481,3 +481,26 @@ Open items and notes, worst first:
 
 The top's whole sign-off run and the flat timing across the levels have their own records
 (runs/README.rst).
+
+Layout of commit ba90857
+------------------------
+
+The top was laid out again from RTL, with the mend of the AXI response valids (runs/axi_reset.rst),
+by the same flow and settings, against the engine's views rebuilt with it. The flow's own
+figures, from its stage reports (setup at SS, hold at FF, cells with taps, areas with taps
+and macros):
+
+==================  ========  =========  ======  ===============  ==========
+Stage               WNS (ns)  Hold (ns)  Cells   Cell area (um2)  Router DRC
+==================  ========  =========  ======  ===============  ==========
+detailed placement  +0.125    +0.007     46,371  167,045.5        not run
+global route        +0.016    +0.010     74,068  169,194.1        not run
+detailed route      +0.010    +0.010     74,068  169,194.1        0
+ECO and final       +0.022    +0.010     74,417  169,282.3        0
+==================  ========  =========  ======  ===============  ==========
+
+Global routing left 66 gcells over the reserve in its congestion report, and the router
+ended with no violation. The sign-off run's own extraction gives setup +12.0 ps and hold
++9.7 ps on this layout (runs/signoff_whole.rst). The clk tree's mean arrival at the top's
+registers is 861 ps at SS against 781 ps on the layout of commit fb4965c, and the cause was
+not looked into.
