@@ -9,8 +9,8 @@ west edge. Ports, registers and stream formats are specified in the
 Capraia-LDPC interface, and the design in the Capraia-LDPC specification.
 
 The figures below come from the layouts of commit ba90857, which the engine's
-whole run of commit acaee31 (at the release bars) and the top's whole run of
-commit 9fb7608 signed off, and each names its run. No single release run has
+whole run of commit acaee31 and the top's whole runs of commit 9fb7608 signed
+off, both levels at the release bars, and each names its run. No single release run has
 judged both levels yet.
 
 

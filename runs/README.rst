@@ -102,6 +102,8 @@ engine       acaee31  rebuild of       PASS, 28 checks,     +0.0557     +0.0110 
                       acaee31          --release
 top          9fb7608  ba90857          PASS, 29 checks      +0.0120     +0.0097    9,385.0     the layout with the AXI valids' mend
                                                                                                is signed off; figures recorded
+top          9fb7608  ba90857          PASS, 30 checks,     +0.0120     +0.0097    9,385.0     the top passes at the release bars
+                                       --release
 ===========  =======  ===============  ===================  ==========  =========  ==========  ======================================
 
 (5) Before version 1.6d. The commit was not recorded, and the first of these two ran

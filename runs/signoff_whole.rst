@@ -338,3 +338,26 @@ The cell area rose by 410 um2 over the layout of commit fb4965c and the clk tree
 arrival by 80 ps at SS; the reasons were not looked into. Beside the top's run ran, in
 turn, the flat shift sessions, the simulator checks and a CI dry run; its peak memory was not
 recorded.
+
+The top at the release bars
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A second whole run of the top on the same layout, at the release bars (``--release``, 6
+cores, its own output folder, 4,831 s), ran once the first had written the figures. The
+documents and records of the project were edited while it ran; the RTL, testbench,
+constraints, configuration and layouts that it judged are those of commit 9fb7608. It
+ended::
+
+  PASS  power        4 of 4 items passed, 1227 s
+  PASS  mutants      2 of 2 items passed, 1436 s
+  PASS  drc          3 of 3 items passed, 2855 s
+  PASS  sdc          21 of 21 items passed, 4612 s
+  PASS  routing      6 of 6 items passed, 4831 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS ldpc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures equal the first run's. The pending list's row for the locked SRAM power, a row
+with a key of the project's own, did not count as an open item at these bars. So both
+levels are signed off at the release bars on the layouts of commit ba90857, by two whole
+runs, one for each level.
