@@ -316,9 +316,10 @@ s_axi_rvalid are low from edge n+1, and s_axi_awready, s_axi_wready and
 s_axi_arready from edge n+3, until the AXI logic is out of reset. An address or
 data taken at edges n to n+2 belongs to a dropped transaction. With axi_rst_n
 first sampled high at edge m, the readies rise after edge m+3, so the first
-address or data can be taken at edge m+4. The streams go on, frames whose load starts after the reset use the reset
-configuration, and the frame counters keep counting. A frame that ends while
-the AXI logic is in reset sets no IRQ_STATUS bit.
+address or data can be taken at edge m+4. The streams go on, frames whose load
+starts after the reset use the reset configuration, and the frame counters keep
+counting. A frame that ends while the AXI logic is in reset sets no IRQ_STATUS
+bit.
 
 
 Engine ports
